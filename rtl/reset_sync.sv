@@ -1,0 +1,24 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic bypass,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // scan bypass: the raw reset drives every flop in test mode
+  assign rst_sync_n = bypass ? rst_n : stage2;
+
+endmodule

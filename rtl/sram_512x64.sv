@@ -1,0 +1,72 @@
+module sram_512x64
+  import pandeirox_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       bist_rst_n,
+  input  logic [MACRO_CTL_WIDTH-1:0] macro_ctl,
+  input  logic                       men,
+  input  logic                       wen,
+  input  logic                       ren,
+  input  logic [8:0]                 addr,
+  input  logic [63:0]                din,
+  output logic [63:0]                dout,
+  input  logic [BIST_OP_WIDTH-1:0]   bist_op,
+  output logic                       bist_fail
+);
+
+  logic       bist_men;
+  logic       bist_wen;
+  logic       bist_ren;
+  logic [8:0] bist_addr;
+  logic       bist_data;
+  logic       macro_men;
+  logic       macro_bist_men;
+
+  assign macro_men = men & macro_ctl[MACRO_FUNC_ALLOW];
+  assign macro_bist_men = bist_men & macro_ctl[MACRO_BIST_ALLOW];
+
+  bist_collar #(
+    .ADDR_BITS(9),
+    .WIDTH    (64)
+  ) u_collar (
+    .clk       (clk),
+    .bist_rst_n(bist_rst_n),
+    .bist_op   (bist_op),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .dout      (dout),
+    .fail      (bist_fail)
+  );
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (macro_men),
+    .A_WEN      (wen),
+    .A_REN      (ren),
+    .A_ADDR     (addr),
+    .A_DIN      (din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (clk),
+    .A_BIST_EN  (macro_ctl[MACRO_BIST_EN]),
+    .A_BIST_MEN (macro_bist_men),
+    .A_BIST_WEN (bist_wen),
+    .A_BIST_REN (bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN ({64{bist_data}}),
+    .A_BIST_BM  ({64{1'b1}})
+  );
+
+  // the macro allows no access in the cycle before or after a port switch
+  property port_switch_quiet;
+    @(posedge clk) $changed(macro_ctl[MACRO_BIST_EN]) |-> !macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men);
+  endproperty
+
+  assert property (port_switch_quiet)
+    else $error("macro enabled next to an A_BIST_EN change");
+
+endmodule
