@@ -63,7 +63,7 @@ module sram_512x64
 
   // the macro allows no access in the cycle before or after a port switch
   property port_switch_quiet;
-    @(posedge clk) $changed(macro_ctl[MACRO_BIST_EN]) |-> !macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men);
+    @(posedge clk) disable iff (!bist_rst_n) $changed(macro_ctl[MACRO_BIST_EN]) |-> !macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men);
   endproperty
 
   assert property (port_switch_quiet)
