@@ -103,13 +103,18 @@ module test_control
 
   assign bist_port_target = bist_mode & !test_mode;
 
-  always_ff @(posedge clk or negedge enable_rst_n) begin
+  // the reset acts synchronously and takes the port down in order: both
+  // enables fall first and the port follows a cycle later, because rst_n
+  // together with trst_n can arrive in the middle of a bist run
+  always_ff @(posedge clk) begin
     if (!enable_rst_n) begin
       bist_port_request <= 1'b0;
-      port_state <= PORT_STEADY;
-      bist_port <= 1'b0;
-      func_allow <= 1'b1;
+      port_state <= QUIET_AFTER;
+      func_allow <= 1'b0;
       bist_allow <= 1'b0;
+      if (!func_allow && !bist_allow) begin
+        bist_port <= 1'b0;
+      end
     end else begin
       bist_port_request <= bist_port_target;
       port_state <= port_state_next;
