@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan bypass: the raw reset drives every flop in test mode
-  assign rst_sync_n = bypass ? rst_n : stage2;
+  // scan bypass: the raw reset drives every flop in test mode. a mux cell is
+  // placed so that synthesis cannot merge rst_n into the synchronized term.
+  sg13g2_mux2_1 u_bypass_mux (
+    .A0(stage2),
+    .A1(rst_n),
+    .S (bypass),
+    .X (rst_sync_n)
+  );
 
 endmodule

@@ -55,7 +55,12 @@ module test_control
   );
 
   // bist reset from trst_n, from rst_n in test mode
-  assign bist_reset_request_n = test_mode ? rst_n : trst_n;
+  sg13g2_mux2_1 u_bist_reset_mux (
+    .A0(trst_n),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (bist_reset_request_n)
+  );
 
   reset_sync u_bist_reset_sync (
     .clk       (clk),
