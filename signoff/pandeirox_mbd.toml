@@ -1,0 +1,85 @@
+include = "signoff/pandeirox_mbd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/pandeirox_mbd.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# modes, selected in the constraints by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/pandeirox_mbd.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pandeirox_mbd.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pandeirox_mbd.sdc"]
+vars = { SIGNOFF_MODE = "capture" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/pandeirox_mbd.sdc"]
+vars = { SIGNOFF_MODE = "bist" }
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/pandeirox_mbd.sdc"]
+vars = { SIGNOFF_MODE = "tap" }
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low and uses scan_en only at the clock gates"
+
+# crossings between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mode*"]
+reason = "test_mode and bist_mode change only on a tck update or trst_n, and each enters clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start_toggle*"]
+reason = "the BIST start request is a toggle, so one bit crosses into clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done_toggle*"]
+reason = "BIST completion is a toggle, so one bit crosses into tck through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_collar.fail$*"]
+reason = "each sticky fail bit crosses into tck through its own two-stage synchronizer and is stable from done until the next start"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+reason = "trst_n is the TAP's own asynchronous reset, asserted at power-up and released while tck is held, as IEEE 1149.1 expects"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "both resets are asserted asynchronously and released into clk through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift", "capture", "tap"]
+reason = "with test_mode set or free the reset synchronizers are bypassed, so the tester drives every clk flop's reset directly while the clock is stopped"
+
+[power]
+workload = "test=workload"
+from_ns = "column_pass_start_ns"
+to_ns = "column_pass_end_ns"
