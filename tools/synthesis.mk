@@ -1,0 +1,16 @@
+LANES ?= 4
+SYNTH_DIR ?= build/synth
+
+.PHONY: synth synth-lanes2
+
+synth: $(SYNTH_DIR)/pandeirox_mbd.v
+
+$(SYNTH_DIR)/pandeirox_mbd.v: $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard design.json) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+synth-lanes2:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth LANES=2 SYNTH_DIR=build/synth/lanes2
