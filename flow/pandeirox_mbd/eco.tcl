@@ -1,0 +1,14 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
+
+read_stage 6_route
+set_propagated_clock [all_clocks]
+
+# timing round on the routed database
+extract_parasitics -ext_model_file $rcx_rules
+global_route -start_incremental
+repair_timing -hold
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $pnr_dir/reports/7_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $highest_signal_layer
+
+write_stage 7_eco
