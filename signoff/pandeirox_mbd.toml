@@ -86,3 +86,13 @@ to_ns = "column_pass_end_ns"
 # the chip's TopMetal2 taps on the edge trunks, at 1/6, 1/2 and 5/6 of the width
 sources.VDD = [["TopMetal1", 789.76, 9.00], ["TopMetal1", 2368.80, 9.00], ["TopMetal1", 3947.84, 9.00], ["TopMetal1", 789.76, 1193.04], ["TopMetal1", 2368.80, 1193.04], ["TopMetal1", 3947.84, 1193.04]]
 sources.VSS = [["TopMetal1", 789.76, 29.00], ["TopMetal1", 2368.80, 29.00], ["TopMetal1", 3947.84, 29.00], ["TopMetal1", 789.76, 1173.04], ["TopMetal1", 2368.80, 1173.04], ["TopMetal1", 3947.84, 1173.04]]
+
+# deliberate faults that the project's own checks must catch
+[[fault]]
+patch = "tests/faults/bist_broken_bit.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+patch = "tests/faults/unreset_ready.patch"
+command = "make fourstate"
+says = "FAIL power_up"
