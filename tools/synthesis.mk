@@ -5,7 +5,7 @@ SYNTH_DIR ?= build/synth
 
 synth: $(SYNTH_DIR)/pandeirox_mbd.v
 
-$(SYNTH_DIR)/pandeirox_mbd.v: $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard design.json) tools/synth.tcl
+$(SYNTH_DIR)/pandeirox_mbd.v: $(STAMP_DIR)/synthesis.md5
 	@mkdir -p $(SYNTH_DIR)
 	LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
