@@ -1,0 +1,259 @@
+Pandeirox-MBD interface
+=======================
+
+The block has two streams in the ``clk`` domain, an IEEE 1149.1 TAP in the
+``tck`` domain and the scan ports. Everything that can be seen at the ports
+and through the TAP is given here. The arithmetic behind the result fields is
+in :doc:`spec`.
+
+Ports
+-----
+
+.. table:: Ports (142 signal pins)
+   :widths: 16 7 8 12 12 45
+
+   ============= ===== ======= ======== ========= ===================================
+   Port          Dir   Width   Edge     Clock     Use
+   ============= ===== ======= ======== ========= ===================================
+   clk           in    1       south    \         core clock, 8 ns (40 ns in shift)
+   rst_n         in    1       south    async     core reset, low
+   in_valid      in    1       south    clk       ingress beat valid
+   in_last       in    1       south    clk       last beat of a packet
+   in_data       in    64      south    clk       ingress beat
+   in_ready      out   1       south    clk       ingress beat taken
+   out_valid     out   1       north    clk       result word valid
+   out_last      out   1       north    clk       last word of a result
+   out_data      out   32      north    clk       result word
+   out_ready     in    1       north    clk       result word taken
+   tck           in    1       west     \         TAP clock, 40 ns
+   trst_n        in    1       west     async     TAP reset, low
+   tms           in    1       west     tck       sampled on the rising edge
+   tdi           in    1       west     tck       sampled on the rising edge
+   tdo           out   1       west     tck       changes on the falling edge
+   scan_en       in    1       west     clk       scan enable, 0 outside shift
+   scan_in       in    16      west     clk       chain inputs
+   scan_out      out   16      west     clk       chain outputs, low while scan_en is low
+   ============= ===== ======= ======== ========= ===================================
+
+A beat or a word is transferred in a cycle where its valid and ready are both
+high at the rising edge of ``clk``. The block holds ``out_valid``, ``out_last``
+and ``out_data`` steady until the word is taken. The source of the ingress
+stream may raise and drop ``in_valid`` at any beat. ``in_ready`` and
+``out_valid`` are low while ``rst_n`` is asserted and until its synchronizer
+has released, so no transfer happens while the logic behind a port is in
+reset. The bench's budgets at the ports are in :doc:`spec`.
+
+Ingress packets
+---------------
+
+Every packet begins with a header beat and ends with the beat that has
+``in_last`` set. Bits 63:60 of the header give the packet type.
+
+.. table:: Packet types
+   :widths: 12 20 68
+
+   ====== ================= =================================================
+   Type   Packet            Body
+   ====== ================= =================================================
+   1      period data       256 beats; header bits 5:0 are the period index
+   2      configuration     11 beats
+   other  none              discarded up to and including ``in_last``
+   ====== ================= =================================================
+
+In a period data packet, body beat n (0 to 255) carries channel ``n >> 4``.
+Bits 31:0 hold point ``2 (n mod 16)`` and bits 63:32 the next point. In every
+32-bit value, bits 31:16 are I and bits 15:0 are Q, both two's complement.
+
+.. table:: Configuration body
+   :widths: 12 88
+
+   ======== ===================================================================
+   Beat     Contents
+   ======== ===================================================================
+   0        slot of channel c (0 to 7) in bits 7c+6 to 7c
+   1        slot of channel c (8 to 15) in bits 7(c-8)+6 to 7(c-8)
+   2 to 9   beat 2+j holds the phasor of channel 2j in bits 31:0 and of
+            channel 2j+1 in bits 63:32, I and Q in Q1.15
+   10       bits 15:0 slope, phase step per point in units of 2\ :sup:`-16`
+            turn; bits 22:16 period count P, from 1 to 64
+   ======== ===================================================================
+
+Unused bits are ignored. The reset value of both configuration sets is slot
+8c for channel c, phasor (32767, 0), slope 0 and P = 64.
+
+Datasets
+~~~~~~~~
+
+The ingress expects period index 0 after reset and after every complete or
+abandoned dataset, and the next index after each correct period.
+
+.. table:: Period packets
+   :widths: 35 65
+
+   ================================== ==========================================
+   Case                               Outcome
+   ================================== ==========================================
+   index 0                            starts a dataset; the active set takes
+                                      the pending set first; a partial dataset
+                                      is abandoned and counts one error
+   index equal to the expected one    period accepted; after the P-th period
+                                      the dataset is complete
+   any other index                    packet discarded, partial dataset
+                                      abandoned, one error
+   body shorter or longer than 256    partial dataset abandoned, one error
+   ================================== ==========================================
+
+An abandoned dataset is never searched, and its store half is reused. A
+period 0 packet that abandons a partial dataset counts one error for the
+abandonment, besides any error of its own. Every
+malformed packet counts one error: an unknown type, a header with ``in_last``
+set, a body that ends early or goes on past its length (the extra beats are
+discarded up to ``in_last``), a configuration with P of 0 or above 64, and a
+period index out of order. A configuration packet loads the pending set only
+when it has been taken whole and correct, so a malformed one never changes it.
+The error count of a dataset covers the malformed packets from the completion
+of the previous dataset, or from reset, to this dataset's completion, and
+saturates at 255.
+
+Configuration and datasets meet at the pending set. A configuration packet
+that arrives during a dataset changes only the pending set, and applies to the
+next dataset whose period 0 is taken after it. The dataset being received and
+the one being searched keep the configuration they started with.
+
+Flow control
+~~~~~~~~~~~~
+
+Datasets fill the two store halves alternately. ``in_ready`` is low while the
+half that the ingress is filling, or will fill next, still holds a complete
+dataset that the loader has not finished reading. It applies to every beat,
+configuration packets included. With four lanes a search ends before the next
+dataset is complete, so a source at full rate is never stopped. With two lanes
+``in_ready`` falls while both halves are full.
+
+Results
+-------
+
+Each searched dataset gives one result of four words. ``out_last`` is set on
+word 3.
+
+.. table:: Result words
+   :widths: 10 15 75
+
+   ====== ======== ==========================================================
+   Word   Bits     Contents
+   ====== ======== ==========================================================
+   0      31:24    8'hA5
+   0      23:16    sequence number, from 0 after ``rst_n``, wrapping at 256
+   0      15:8     the dataset's error count
+   0      7:0      block exponent E
+   1      31:16    delay in bins, signed, 8 fraction bits (delay_q8)
+   1      15:0     rate in bins, signed, 8 fraction bits (rate_q8)
+   2      31:16    amplitude, ``floor(sqrt(P0))`` of the scaled peak
+   2      15:0     SNR, peak power over mean power, 8 fraction bits, limited
+                   to 65,535
+   3      31:0     mean power M of the scaled grid
+   ====== ======== ==========================================================
+
+Results leave in the order the datasets were completed. The egress holds two
+results besides the one on the port. While all three are waiting, the next
+search holds before its result, the store halves stay full and ``in_ready``
+falls in turn.
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+.. table:: Requests that meet on one resource
+   :widths: 30 70
+
+   ============================== ================================================
+   Resource                       Outcome
+   ============================== ================================================
+   grid bank                      never two accesses in a cycle: the schedule
+                                  keeps reads and writes in opposite cosets, the
+                                  loader and the read-back run only between
+                                  passes, and the RTL asserts it
+   store half                     the ingress writes only an empty half and the
+                                  loader reads only a full one; a half becomes
+                                  empty in the cycle after its last read
+   configuration sets             see Datasets above; a set is copied at
+                                  period 0 of each dataset
+   TAP update against traffic     a MODE update changes the macros' port only
+                                  through the enable sequencer; entering
+                                  ``bist`` during a search spoils that search's
+                                  result; BIST_START outside ``bist`` ends at once
+                                  as a failed run
+   ============================== ================================================
+
+TAP
+---
+
+The TAP follows IEEE 1149.1. Its controller runs on the rising edge of
+``tck`` and is reset asynchronously by ``trst_n``. ``tdo`` comes from a flop on
+the falling edge and is low outside Shift-IR and Shift-DR. The instruction
+register has 4 bits, captures 0001 and shifts least significant bit first.
+Instruction and data registers update on the rising edge that leaves
+Update-IR or Update-DR. Test-Logic-Reset, reached by ``trst_n`` or by five
+clocks with ``tms`` high, selects IDCODE and clears the mode register. The
+block has no boundary register, so the chip's boundary scan lies outside it.
+
+.. table:: Instruction map
+   :widths: 14 16 14 56
+
+   ========== ============= ======= ==============================================
+   IR         Instruction   Length  Data register
+   ========== ============= ======= ==============================================
+   0001       IDCODE        32      32'h15A4D001 (version 1, part 5A4D,
+                                    manufacturer field 0 for the chip to assign)
+   0010       MODE          2       bit 0 ``test_mode``, bit 1 ``bist_mode``;
+                                    captures the current mode, updates it
+   0011       BIST_START    1       captures 0; an update with 1 requests a run
+   0100       BIST_STATUS   17      bit 0 done, bits 16:1 fail bits; capture only
+   all others BYPASS        1       captures 0
+   ========== ============= ======= ==============================================
+
+``done`` is 1 once a run requested after the last ``trst_n`` has ended, and 0
+from the request until that run ends. A BIST_START update while a run is
+outstanding is ignored. A run requested while ``test_mode`` is set, or while
+``bist_mode`` is clear, ends at once with every fail bit set, and so does a run
+during which ``bist_mode`` falls or ``test_mode`` rises. Because the mode bits
+reach ``clk`` through synchronizers, BIST_START must follow the MODE update by
+at least two ``tck`` cycles, which an ordinary IR and DR scan always gives. Fail bit i (BIST_STATUS bit i+1) belongs
+to grid bank Bi for i from 0 to 7 and to store macro S(i-8) for i from 8 to 15.
+The fail bits are stable while ``done`` is 1. After ``rst_n`` alone the status
+is unchanged and no run starts.
+
+Modes are selected through MODE: 00 is ``func``, 01 ``test_mode`` for scan
+shift and capture (with ``scan_en``), 10 ``bist``. With both bits set the
+macros stay disabled. A BIST run is requested with BIST_START in ``bist`` mode
+and read with BIST_STATUS.
+
+Resets
+------
+
+.. table:: What each reset does, seen at the ports
+   :widths: 14 86
+
+   ======== ===================================================================
+   Reset    Visible effect
+   ======== ===================================================================
+   rst_n    at least 16 ``clk`` cycles; ``in_ready`` and ``out_valid`` fall at
+            once; ``in_ready`` rises on the third ``clk`` edge after release; the configuration
+            sets return to their reset value, both store halves empty, queued
+            results are lost and the sequence number restarts at 0; the TAP,
+            the mode and the BIST status are kept
+   trst_n   at least 3 ``tck`` cycles; the TAP goes to Test-Logic-Reset with
+            IDCODE, the mode returns to ``func``, a BIST run stops, ``done`` reads
+            0 and the fail bits are cleared; streams and results are unaffected
+            unless the mode was ``bist`` or ``test_mode``
+   ======== ===================================================================
+
+``trst_n`` must be asserted at power-up, because the mode register has no
+power-on value of its own. SRAM contents are never reset.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``test_mode``
+set through MODE. In shift ``scan_en`` is high and ``clk`` runs at 40 ns. In
+capture ``scan_en`` is low and ``clk`` runs at 8 ns. The chain order is handed
+off as a file beside the netlist.

@@ -1,0 +1,462 @@
+Pandeirox-MBD specification
+===========================
+
+Pandeirox-MBD is the multiband delay-rate fringe search engine of a VLBI
+navigation correlator. It takes cross-spectra from the correlator array,
+forms one visibility per channel and accumulation period, and searches each
+dataset of 16 channels by 64 periods for the fringe peak in delay and rate.
+The search is a two-dimensional transform of a zero-padded grid of 128
+frequency bins by 64 periods, held in eight SRAM banks and worked in place by
+butterfly lanes. The interpolated delay and rate, the amplitude, the SNR and
+the mean power leave on a 32-bit stream to the host interface.
+
+The block is one flat level, ``pandeirox_mbd``, built in IHP SG13G2 for
+125 MHz at the slow corner (1.08 V, 125 C). It has full scan, memory BIST of
+its 16 macros and an IEEE 1149.1 TAP. Ports, packet formats, the result
+format, the TAP registers and the visible effect of each reset are given in
+:doc:`interface`. This document gives the function, the arithmetic, the
+memories and their schedule, the floorplan and the clocking.
+
+Data flow
+---------
+
+.. table:: Units
+   :widths: 20 55 25
+
+   ==================== ========================================================= ==================
+   Unit                 Work                                                      Place
+   ==================== ========================================================= ==================
+   ingress              packet parsing, configuration sets, rotation of two      south band, middle
+                        points per beat, channel sums
+   spectrum store       eight 256x32 macros, two dataset halves                  store row, south
+   grid loader          scatter of one dataset into the grid, zero fill          south band
+   search control       load, passes, read-back and result, in turn              channel, middle
+   pass sequencer       address schedule, block exponent, pass turnaround        channel, middle
+   bank array           eight 512x64 banks, read-data and write registers        bank rows
+   crossbars            read crossbar (AND-OR chain), two-stage write crossbar   channel
+   butterfly lanes      twiddle table, complex multiplier, radix-2 butterfly     channel, middle
+   peak unit            power, running maximum, read-back, interpolation, SNR    channel
+   egress               result queue and output register slice                   north band, middle
+   memory BIST          March C- controller and one collar per macro             channel, macros
+   TAP and test control 1149.1 controller, mode synchronizers, enable sequencer  west end
+   ==================== ========================================================= ==================
+
+The ingress accepts one 64-bit beat per cycle, which carries two spectral
+points of 16-bit I and Q. A dataset is 64 period packets of 257 beats (a
+header and 256 data beats), so it arrives in 16,448 cycles at full rate. Each
+point is rotated by its channel's phasor and by a slope phasor that follows
+from the single-band delay slope and the point's index, and the 32 rotated
+points of a channel are averaged into one visibility, which is written to the
+spectrum store. Configuration packets load a pending set. The pending set
+becomes the active set when the next dataset's first period is accepted, and
+the slot positions and the period count are copied beside the store half that
+the dataset fills. The loader uses only that copy, so a dataset is always
+searched under the configuration it was received with.
+
+When a dataset is complete and the grid is free, the search starts. The loader
+scatters the dataset into the grid in about 1,024 cycles and frees its store
+half. Seven row passes (128-point delay transforms) and six column passes
+(64-point rate transforms) follow, each reading and writing every grid word
+once. During the last pass the peak unit tracks the largest power and the sum
+of all powers. It then reads back the peak's four neighbours and computes the
+result, which the egress queues.
+
+.. table:: Search schedule
+   :widths: 50 25 25
+
+   ============================================== ============== ==============
+   Step                                           LANES = 4      LANES = 2
+   ============================================== ============== ==============
+   grid load                                      1,024 + 16     1,024 + 16
+   one pass (issue cycles plus 10 of drain)       1,034          2,058
+   13 passes                                      13,442         26,754
+   read-back, interpolation, result               at most 100    at most 100
+   search, last beat to last result word          about 14,600   about 27,900
+   ============================================== ============== ==============
+
+At four lanes a search ends before the next dataset has arrived, so the
+ingress never waits. At two lanes a search outlasts the ingress, so
+``in_ready`` falls while both store halves hold complete datasets, and one
+dataset is taken per search time. The product of the search time and the lane
+count is held to 65,536 cycles.
+
+Arithmetic
+----------
+
+In the formulas below, ``rnd(v, n)`` adds 2\ :sup:`n-1` and shifts right
+arithmetically by n bits (``rnd(v, 0) = v``), and ``sat(v)`` clamps to the
+16-bit range. A complex value is (I, Q). Sine and cosine tables are rounded as
+``floor(32767 x + 0.5)``.
+
+Rotation
+~~~~~~~~
+
+Point k (0 to 31) of channel c, x = (xI, xQ), with the active channel phasor
+c = (cI, cQ) in Q1.15 and the slope ``s`` (unsigned, 2\ :sup:`-16` turn per
+point):
+
+.. table:: Rotation
+   :widths: 30 70
+
+   ======================= =====================================================
+   Quantity                Definition
+   ======================= =====================================================
+   phase index             ``idx = ((slope * k) mod 65536) >> 8``
+   slope phasor            ``(COS[idx], -SIN[idx])`` with ``COS[n] = 32767 cos(2 pi n / 256)``
+   combined phasor w       ``(sat(rnd(cI sI - cQ sQ, 15)), sat(rnd(cI sQ + cQ sI, 15)))``
+   rotated point y         ``(sat(rnd(xI wI - xQ wQ, 15)), sat(rnd(xI wQ + xQ wI, 15)))``
+   visibility              ``(rnd(sum yI, 5), rnd(sum yQ, 5))`` over the 32 points
+   ======================= =====================================================
+
+Grid and loader
+~~~~~~~~~~~~~~~
+
+The grid holds row r (the period, 0 to 63) by bin b (0 to 127). Grid word
+(r, w), with w from 0 to 63, holds bin 2w in bits 31:0 and bin 2w+1 in bits
+63:32. The loader writes, for every row below the period count P, the
+visibility of the highest-numbered channel whose slot is b, and zero where no
+channel has slot b. Rows from P upwards are zero. It writes four words a cycle.
+
+Passes and block exponent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass p from 0 to 6 is row stage t = p, a 128-point transform along b in every
+row. Pass p from 7 to 12 is column stage t = p - 7, a 64-point transform along
+r in every bin pair. Every stage is an in-place radix-2 step with natural order
+in and bit-reversed order out, and the twiddle multiply comes before the
+butterfly.
+
+.. table:: Butterfly of each stage
+   :widths: 30 70
+
+   ====================== ======================================================
+   Quantity               Definition
+   ====================== ======================================================
+   row stage t            ``H = 64 >> t``, pair (b, b+H) with bit 6-t of b clear, ``k = b >> (7-t)``, ``e = H bitrev_t(k)``
+   column stage t         ``H = 32 >> t``, pair (r, r+H) with bit 5-t of r clear, ``k = r >> (6-t)``, ``e = 2 H bitrev_t(k)``
+   twiddle T[e]           ``(32767 cos(2 pi e / 128), -32767 sin(2 pi e / 128))``, e from 0 to 63
+   product m              ``(rnd(bI TI - bQ TQ, 15), rnd(bI TQ + bQ TI, 15))``, 17 bits, no saturation
+   outputs                lower ``sat(rnd(a + m, s_p))``, upper ``sat(rnd(a - m, s_p))``
+   ====================== ======================================================
+
+Here a is the value at the lower position of the pair and b the value at the
+upper one. The shift ``s_p`` of each pass is chosen from the values that the
+previous pass wrote (the loader's for pass 0). If any 16-bit component v has
+``v[15] != v[14]`` the shift is 2, else if any has ``v[15:13]`` not all equal it
+is 1, else 0. A component of at most 2\ :sup:`13+s` then grows to at most
+24,576 after the shift, so saturation never acts on a valid input. The block
+exponent E is the sum of the 13 shifts (0 to 26).
+
+After pass 12 the word at stored row r and bin b holds the transform at rate
+index ``f = bitrev_6(r)`` and delay index ``d = bitrev_7(b)``, scaled by
+2\ :sup:`-E`.
+
+Peak and interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every value written by pass 12 has a power ``I^2 + Q^2`` of at most 2\ :sup:`31` and
+a natural index ``f 128 + d``. The peak is the largest power, and among equal
+powers the smallest natural index. The mean M is the sum of all 8,192 powers
+shifted right by 13. The four neighbours are read back from the grid at
+``(f, d-1)``, ``(f, d+1)``, ``(f-1, d)`` and ``(f+1, d)``, each index modulo its
+transform length.
+
+.. table:: Result fields
+   :widths: 25 75
+
+   ============== ===========================================================
+   Field          Definition
+   ============== ===========================================================
+   q_d            ``num = P(d+1) - P(d-1)``, ``den = 2 (2 P0 - P(d-1) - P(d+1))``, ``q_d = sign(num) floor(abs(num) 256 / den)``, 0 if den is 0
+   q_f            the same along f
+   delay_q8       ``ds 256 + q_d``, where ``ds = d`` below 64, else ``d - 128``
+   rate_q8        ``fs 256 + q_f``, where ``fs = f`` below 32, else ``f - 64``
+   amp            ``floor(sqrt(P0))``
+   snr            ``floor(P0 256 / M)`` limited to 65,535; 65,535 when M is 0
+   ============== ===========================================================
+
+Because P0 is at least each neighbour's power, ``abs(q)`` never exceeds 128, so
+the interpolated position stays within half a bin of the peak.
+
+Memories
+--------
+
+Spectrum store
+~~~~~~~~~~~~~~
+
+Eight RM_IHPSG13_1P_256x32_c2_bm_bist macros hold two dataset halves.
+Half h uses macros 4h to 4h+3. The visibility of channel c in period p is in
+macro ``4h + c[1:0]`` at address ``{c[3:2], p}``. The ingress writes one
+visibility every 16 cycles into one half, while the loader reads the other
+half four channels a cycle. Beside each half are its slot positions, its period
+count, its error count and a full flag. Halves are filled alternately from
+half 0 after reset, and searched in the order they were completed.
+
+Grid banks
+~~~~~~~~~~
+
+Eight RM_IHPSG13_1P_512x64_c2_bm_bist macros hold the 4,096 grid words.
+Word (r, w) is in bank ``w[2:0] ^ w[5:3] ^ r[2:0] ^ r[5:3]`` at address
+``{r, w[5:3]}``. Each of the twelve address bits has a bank image: ``w_i``,
+``w_(i+3)``, ``r_i`` and ``r_(i+3)`` all flip bank bit i. Functional writes are
+whole words, so ``A_BM`` is tied high.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Each issue cycle reads a group of four words, two butterfly pairs, whose four
+banks are distinct. The pair differs in the butterfly's own bit. The group
+differs also in a partner bit whose bank image is independent of the own
+bit's, so the group's banks form a coset of the span of the two images, and
+the eight banks split into two such cosets. The schedule makes consecutive
+groups alternate between the two cosets. Because a bank samples a word's read
+and its write 9 clock edges apart, an odd distance, every write lands in the
+coset that is not being read, and no bank is ever given two accesses in one
+cycle.
+
+.. table:: Bits of each stage (i is the bank image of the own bit)
+   :widths: 22 18 30 30
+
+   ============= =============== ====================== =====================
+   Stage         Own bit         Partner                Coset bit z
+   ============= =============== ====================== =====================
+   row 0 to 5    ``w_(5-t)``     ``r_((i+1) mod 3)``    ``r_((i+2) mod 3)``
+   row 6         none            ``r0`` and ``r1``      ``r2``
+   column t      ``r_(5-t)``     ``w_((i+1) mod 3)``    ``w_((i+2) mod 3)``
+   ============= =============== ====================== =====================
+
+In row stage 6 the pair is the two halves of one word, so the group is four
+words that differ in ``r0`` and ``r1``. The ten-bit group counter
+``g = {c9 .. c1, c0}`` selects the group's base address as the XOR of
+``c0 z`` and ``cj vj``. The vectors v1 to v9 are the remaining address bits in
+the order w0 to w5, r0 to r5, and a bit whose image equals z's is XORed with z
+(for example ``w2 ^ r2``), so its image lies inside the group's span. A count
+then flips z and bits whose images lie inside the span, so consecutive groups
+always change coset, carries included.
+
+At LANES = 4 group g is read in issue cycle g. Lane 0 takes the pair (base,
+base ^ own) at the lower bin of each word, lane 1 the same pair at the upper
+bin, and lanes 2 and 3 the pair shifted by the partner. At LANES = 2 a group is
+issued as two pairs, and two groups are interleaved (first pair of g, first of
+g+1, second of g, second of g+1), so the coset still changes every cycle. A
+pass takes 1,024 or 2,048 issue cycles and then 10 cycles with no read, so the
+next pass reads a word only after this pass has written it. The loader writes
+words 4m to 4m+3 of one row, which differ in ``w0`` and ``w1`` and so lie in
+four banks. The reference model checks every pass at both lane counts by the
+edge distance, and the RTL asserts that no bank is given two accesses in a
+cycle.
+
+Pass loop
+~~~~~~~~~
+
+.. table:: Pass loop stages
+   :widths: 15 85
+
+   ======= ==============================================================
+   Cycle   Stage
+   ======= ==============================================================
+   1       per-bank address register
+   2       SRAM read into the read-data register beside the bank
+   3       read crossbar into the lane input register
+   4 to 6  twiddle multiply, three register stages
+   7       butterfly, scaling and rounding into the lane output register
+   8       write crossbar into the first write register
+   9       second write register, beside the bank
+   10      SRAM write
+   ======= ==============================================================
+
+The loop is 10 cycles, within the limit of 11. The read crossbar is an AND-OR
+chain along each bank row, so about 256 data wires run along the channel in
+place of a full multiplexer tree at the lanes. Its longest run, from the far
+end of a row to the farthest lane, is about 3.6 mm and has the whole of cycle 3.
+Transforms leave the grid in bit-reversed order in both directions, and the
+peak unit maps stored positions to natural indices and back.
+
+Clocking and resets
+-------------------
+
+.. table:: Clocks
+   :widths: 12 12 26 50
+
+   ======= ======= ========================== ==================================
+   Clock   Port    Period                     Sinks
+   ======= ======= ========================== ==================================
+   clk     clk     8 ns, 40 ns in scan shift  every datapath register, the 16
+                                              macros, the BIST
+   tck     tck     40 ns, asynchronous        TAP controller, instruction and
+                                              data registers
+   ======= ======= ========================== ==================================
+
+.. table:: Resets
+   :widths: 12 18 70
+
+   ========= ============== =====================================================
+   Reset     Minimum        Effect alone
+   ========= ============== =====================================================
+   rst_n     16 clk cycles  asserted asynchronously, released by a two-stage
+                            synchronizer; clears the datapath, both stores'
+                            bookkeeping, both configuration sets and the result
+                            queue; keeps the TAP, the mode register and the BIST
+   trst_n    3 tck cycles   puts the TAP in Test-Logic-Reset with IDCODE and a
+                            clear mode register; through its own synchronizer it
+                            clears the BIST controller, the collars' fail bits and
+                            the clk ends of the start and done toggles; keeps the
+                            datapath
+   ========= ============== =====================================================
+
+The minimum of ``rst_n`` covers its two-stage synchronizer and the deepest
+handshake it clears, the egress register slice and the loader's two-cycle
+store read, with margin. The minimum of ``trst_n`` covers the TAP and, because
+``trst_n`` is asserted asynchronously in ``clk`` as well, the BIST needs no
+``clk`` edge while it is low. ``trst_n`` must be asserted at power-up, since the
+mode register has no power-on value of its own. In ``test_mode`` both
+synchronizers are bypassed and every ``clk`` flop sees ``rst_n`` directly.
+Because both ends of each toggle pair between ``tck`` and ``clk`` are reset
+only from ``trst_n``, a core reset can neither start a BIST run nor fake its
+completion.
+
+Modes
+~~~~~
+
+.. table:: Modes
+   :widths: 14 13 13 12 12 12 24
+
+   ========= =========== =========== ========= ======== ======== ==================
+   Mode      test_mode   bist_mode   scan_en   clk      tck      Timed as
+   ========= =========== =========== ========= ======== ======== ==================
+   func      0           0           0         8 ns     40 ns    functional paths
+   shift     1           0           free      40 ns    40 ns    chains, scan_en
+   capture   1           0           0         8 ns     40 ns    capture paths
+   bist      0           1           0         8 ns     40 ns    BIST paths
+   tap       free        free        0         8 ns     40 ns    mode crossings
+   ========= =========== =========== ========= ======== ======== ==================
+
+``test_mode`` and ``bist_mode`` are bits of the TAP's mode register. They change
+only on a TCK update or on ``trst_n``, and reach ``clk`` through two-stage
+synchronizers that are on no chain. ``A_BIST_EN`` of every macro follows
+``bist_mode`` while ``test_mode`` is low. A sequencer in ``clk`` holds every
+macro's ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and the cycle after
+each change of ``A_BIST_EN``, as the macro datasheet requires, and holds them
+low throughout ``test_mode``. Entering ``bist`` mode while a search runs stops
+the functional accesses, so that search's result is not meaningful.
+
+Test
+----
+
+Every ``clk`` register is a scan flop except the two-stage synchronizers of
+the mode bits, which hold the test mode during scan. The TAP and its registers
+are in ``tck`` and stay off the chains for the same reason, and no chain ends
+on the first stage of a synchronizer. Sixteen chains of equal length (within
+2%) are stitched by placement after global placement. A lockup latch
+(``sg13g2_dllrq_1`` with its reset tied high) is put wherever a chain passes
+between clocks or between tree branches whose arrival differs by more than the
+shift hold margin, which in this floorplan means at each jump between the
+south band, the channel and the north band, and between the ends of the block.
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+``SCE`` driven by ``scan_en``. In ``test_mode`` the macros are disabled and the
+read-data registers hold through capture, because their clock gate's
+functional enable is off, so no unknown macro output reaches a chain. A bypass
+multiplexer behind each read-data register returns the bank's last registered
+write data to the crossbar, so the logic on both sides of the macros stays
+testable, and the bank read path gains no logic.
+
+Memory BIST runs March C- (10N) on all 16 macros in parallel through their
+BIST ports: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
+up(r0), over 512 addresses. A central controller broadcasts address, operation
+and data background, one operation a cycle. Each collar registers the
+operation beside its macro, expands the background to the data pins, compares
+the read data in the following cycle and keeps a sticky fail bit. The 256-word
+macros skip every operation whose address bit 8 is set. A run takes 5,120
+operations plus a few cycles of pipeline and start-up, within 6,000 core
+cycles. A run that cannot finish (``bist_mode`` low or ``test_mode`` high at
+the start, or either changing during the run) ends at once with every fail bit
+set, so an interrupted run never reads as a pass. The collar registers a
+mismatch flag per byte in the cycle after the macro samples a read and sets its
+sticky bit one cycle later, which keeps the path from the macro output to a
+flop short. The done toggle flips 10 cycles after the last operation, after
+the last fail bit can change.
+
+Floorplan
+---------
+
+The outline is 4:1 with the long edges against the neighbours. At 56%
+utilization, counted as standard cells plus macros over the core at first
+placement, the core is about 6.25 mm\ :sup:`2` (about 1.9 mm\ :sup:`2` of cells
+and 1.597 mm\ :sup:`2` of SRAM), so about 5,000 by 1,250 um, with the die about
+10 um larger on each side. The outline is fixed from the measured cell area at
+RTL freeze.
+
+.. table:: Bands, from south
+   :widths: 20 15 65
+
+   ============= =========== ====================================================
+   Band          Height (um) Contents
+   ============= =========== ====================================================
+   store row     119         S0 to S3 west of the middle, S4 to S7 east of it,
+                             pins facing north, 20 um apart
+   south band    about 120   ingress, loader, store read registers
+   bank row S    191         B4 to B7, pins facing north
+   channel       about 500   read-data and write registers along both pin edges,
+                             crossbars, sequencer, lanes, peak unit, BIST
+   bank row N    191         B0 to B3, pins facing south
+   north band    about 80    egress and result queue
+   ============= =========== ====================================================
+
+Halos of about 10 um on each side of a macro row come out of the neighbouring
+band. Each bank row is four 784.5 um macros with three 80 um gaps, about
+3.38 mm, centred. The macros block Metal1 to Metal4 and have every pin on
+Metal2 along one long edge, so the gaps and the row ends carry the north-south
+wiring between bands, and every macro's pin edge faces logic. The gaps carry
+soft placement blockages that keep them as routing channels. The lanes (about
+0.9 mm\ :sup:`2` of cells) fill the middle of the channel and spill past the
+row ends. Ingress pins and ``clk`` are at the middle of the south edge, egress
+pins at the middle of the north edge, and the TAP and scan pins on the west
+edge.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin at mid-south feeds a trunk north to the middle of the channel
+and a spine east and west along it, on Metal4 and Metal5 at double width and
+spacing. A bank's read-data register must capture within 8 ns of the macro
+clock, less the 6.4 to 6.7 ns access, 5% derate, 250 ps of uncertainty and the
+scan flop's 0.32 ns setup, which leaves about 0.37 ns at the worst table entry.
+The macro clock pins are therefore taken about 0.3 ns ahead of the registers'
+leaves. ``tck`` has its own small tree at the west end.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal5 horizontal straps over the cells and over the macros'
+Metal4 supply pins, and TopMetal1 vertical straps about every 100 um, with a VDD
+and a VSS trunk along each long edge. The chip's TopMetal2 feeds three taps per
+rail on each long edge, at about one sixth, one half and five sixths of the
+width, and these six points per rail are the sign-off's power sources.
+
+Budgets
+-------
+
+.. table:: Budgets
+   :widths: 45 55
+
+   ============================================== ==============================
+   Budget                                         Figure
+   ============================================== ==============================
+   ingress port to first register                 8 - 3.2 - 0.25 = 4.55 ns
+   last register to egress port                   8 - 3.6 - 0.25 = 4.15 ns
+   bank read into a scan register (setup 0.32 ns) 0.37 ns left, plus the early
+                                                  macro clock
+   crossbar, read-data to lane input register     one cycle, up to 3.6 mm
+   scan-in, scan_en to every scan flop in shift   40 - 18 = 22 ns
+   TDI and TMS from the falling edge              20 - 18 = 2 ns
+   TDO from the falling edge                      20 - 18 = 2 ns
+   static IR drop per rail                        2% at 1.25 times the heavier
+                                                  load, so 1.6% at the sign-off
+                                                  workload
+   hold buffers                                   under 2% of cell area
+   BIST                                           6,000 core cycles
+   ============================================== ==============================
+
+TDI and TMS are launched by the upstream TAP or the tester on the falling edge
+of TCK, so their 18 ns count from that edge and leave 2 ns to the first flop,
+which therefore sits at its pin, as does the TDO flop.
