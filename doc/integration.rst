@@ -3,8 +3,9 @@ Integration notes
 
 Pandeirox-MBD is handed to chip integration as one hardened block,
 ``pandeirox_mbd``, with its routed database, GDS, LEF, Liberty views, netlist,
-SPEF, SDC by mode, chain order and TAP instruction map. ``make handoff`` builds
-the views from a clean checkout.
+SPEF, SDC by mode, chain order and TAP instruction map. The TAP instruction
+map is in :doc:`interface`. The other views come from the routed design and
+are not built yet.
 
 Placement in the chip
 ---------------------
