@@ -13,6 +13,7 @@ module bist_collar
   output logic [ADDR_BITS-1:0]     bist_addr,
   output logic                     bist_data,
   input  logic [WIDTH-1:0]         dout,
+  input  logic                     compare_allow,
   output logic                     fail
 );
 
@@ -63,8 +64,10 @@ module bist_collar
     end else begin
       read_sampled <= bist_men && bist_ren;
       expected <= bist_data;
+      // the macro is disabled in test mode, so its output is unknown there and
+      // must not reach the scan chains through these flags
       for (int g = 0; g < GROUPS; g++) begin
-        mismatch[g] <= |(dout[8*g +: 8] ^ {8{expected}});
+        mismatch[g] <= compare_allow && (|(dout[8*g +: 8] ^ {8{expected}}));
       end
       compare <= read_sampled;
     end

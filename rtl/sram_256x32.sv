@@ -37,8 +37,9 @@ module sram_256x32
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
     .bist_data (bist_data),
-    .dout      (dout),
-    .fail      (bist_fail)
+    .dout         (dout),
+    .compare_allow(macro_ctl[MACRO_BIST_ALLOW]),
+    .fail         (bist_fail)
   );
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
