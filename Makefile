@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) signoff/pandeirox_mbd.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench mutants floorplan place cts route early check-floorplan picture check clean
+.PHONY: all model bench mutants floorplan place cts route gds early check-floorplan picture final-picture check clean
 
 all: place
 
@@ -63,3 +63,27 @@ check: model bench mutants fourstate place early check-floorplan equivalence
 
 clean:
 	rm -rf $(PNR_DIR) build/signoff-bench build/signoff-mutants build/signoff-early-place
+
+# final layout merged with the kit's cell and SRAM layouts
+KIT = $(PDK_ROOT)/ihp-sg13g2
+GDS_LAYERS = $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_CELLS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+
+gds: $(PNR_DIR)/final.gds
+
+# The layer technology gets the LEF files at run time, because KLayout reads the DEF through them. Some
+# bit-cell kit cells are empty in the kit's own SRAM layouts, so those alone may stay empty.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def
+	@mkdir -p $(PNR_DIR)/gds $(PNR_DIR)/logs
+	sed 's|<lef-files></lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' $(GDS_LAYERS)/sg13g2.lyt > $(PNR_DIR)/gds/sg13g2.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=pandeirox_mbd -rd in_def=$(abspath $<) -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(PNR_DIR)/gds/sg13g2.lyt) -rd layer_map=$(GDS_LAYERS)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+
+final-picture: $(PNR_DIR)/final.def scripts/layout_picture.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(abspath $(PNR_DIR)/final.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1

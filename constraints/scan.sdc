@@ -6,3 +6,8 @@ if {$timing_mode eq "shift"} {
   set_output_delay {*}$shift_edge -max 18.0 [get_ports {scan_out[*]}]
   set_output_delay {*}$shift_edge -min 0.0 [get_ports {scan_out[*]}]
 }
+
+if {$timing_mode ne "shift"} {
+  # outside shift the chain inputs are held low like scan_en, so no scan path carries data
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}

@@ -37,7 +37,12 @@ vars = { SIGNOFF_MODE = "tap" }
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low and uses scan_en only at the clock gates"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by placement after a first placement; scan_out is each chain's last flop ANDed with scan_en, so it is low while scan_en is held at 0, as the RTL ties it"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold scan data for half a shift cycle where a chain passes between bands or ends of the block, or jumps over 300 um, because those clock branches can differ by more than the shift hold margin"
 
 # crossings between tck and clk
 [[crossing]]

@@ -50,6 +50,8 @@ proc make_block_tracks {} {
 proc read_stage {name} {
   read_libraries
   read_db $::pnr_dir/$name.odb
+  # Port budgets count from the mean clock arrival once the tree stands.
+  set ::clock_tree_built [expr {$name ni {1_floorplan 2_power 3_scan 4_place}}]
   read_constraints
 }
 
@@ -118,4 +120,111 @@ proc scan_candidates {} {
     }
   }
   return $candidates
+}
+
+proc late_arrival {pin_name {corner slow} {clock clk}} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins $pin_name]}
+  if {![regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    return ""
+  }
+  return $late
+}
+
+proc pin_name {pin} {
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+proc register_clock_pins {pins} {
+  set names {}
+  foreach pin $pins {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [$inst isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      dict set names [pin_name $clock_pin] 1
+    }
+  }
+  return [dict keys $names]
+}
+
+# insertion delay and spread of a group of register clock pins at each corner
+proc report_clock_spread {channel title clock_pins} {
+  foreach corner $::corners {
+    set arrivals {}
+    foreach name $clock_pins {
+      set arrival [late_arrival $name $corner]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $channel [format "%-22s %-5s %5d registers  latency %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+      $title $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean \
+      [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  }
+}
+
+proc report_clock_groups {file} {
+  set channel [open $file w]
+  set inputs [get_fanout -from [get_ports $::port_inputs] -endpoints_only -levels 30]
+  set outputs [get_fanin -to [get_ports $::port_outputs] -startpoints_only -levels 30]
+  report_clock_spread $channel "input port registers" [register_clock_pins $inputs]
+  report_clock_spread $channel "output port registers" [register_clock_pins $outputs]
+  set banks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::bank_register_patterns {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend banks [$inst getName]/CLK
+      }
+    }
+  }
+  report_clock_spread $channel "bank read registers" $banks
+  report_clock_spread $channel "all clk registers" [register_clock_pins [all_registers -clock [get_clocks clk] -clock_pins]]
+  close $channel
+}
+
+# earliest register clock pin that captures a macro's outputs, with its arrival at the slow corner
+proc earliest_capture {macro} {
+  set earliest ""
+  foreach data_pin [$macro getITerms] {
+    if {![$data_pin isOutputSignal] || [$data_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach clock_pin [register_clock_pins [get_fanout -from [get_pins [pin_name $data_pin]] -endpoints_only -levels 4]] {
+      set arrival [late_arrival $clock_pin]
+      if {$arrival ne "" && ($earliest eq "" || $arrival < [lindex $earliest 0])} {
+        set earliest [list $arrival $clock_pin]
+      }
+    }
+  }
+  return $earliest
+}
+
+proc report_macro_leads {file} {
+  set channel [open $file w]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![$macro isBlock] || [[$macro findITerm A_CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set capture_pin [lindex [earliest_capture $macro] 1]
+    foreach corner $::corners {
+      set macro_arrival [late_arrival [$macro getName]/A_CLK $corner]
+      set capture_arrival [late_arrival $capture_pin $corner]
+      puts $channel [format "%-5s %-32s macro clock %.3f ns, capture %.3f ns, lead %.3f ns (%s)" $corner [$macro getName] \
+        $macro_arrival $capture_arrival [expr {$capture_arrival - $macro_arrival}] $capture_pin]
+    }
+  }
+  close $channel
+}
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::pnr_dir/$name.spef
+  read_spef $::pnr_dir/$name.spef
 }

@@ -8,6 +8,13 @@ repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 global_placement -timing_driven -density $place_density
 
+# Legalize before stitching: cells that global placement leaves in the bank gaps move
+# far when legalized, across the zone borders that decide the lockup latches.
+detailed_placement
+
+# scan chains by location
+source [file join [file dirname [info script]] stitch.tcl]
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -1,22 +1,52 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_stage 5_cts
+source [block_file timing]
+source [block_file route]
 set_propagated_clock [all_clocks]
+set reports $pnr_dir/reports
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $pnr_dir/reports/6_route_congestion.rpt
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max > $reports/6_global_slack.txt
+report_tns >> $reports/6_global_slack.txt
+report_worst_slack -min >> $reports/6_global_slack.txt
+
+# antennas and timing on global routes
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+global_route -start_incremental
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max >> $reports/6_global_slack.txt
+report_tns >> $reports/6_global_slack.txt
+report_worst_slack -min >> $reports/6_global_slack.txt
 
 # detailed route
-detailed_route -output_drc $pnr_dir/reports/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $highest_signal_layer
-check_antennas -report_file $pnr_dir/reports/6_route_antenna.rpt
+detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer $lowest_signal_layer \
+  -top_routing_layer $highest_signal_layer
+check_antennas -report_file $reports/6_route_antenna.rpt
 
 write_stage 6_route
+
+# reports on extracted wires
+read_extraction 6_route
+report_design_area > $reports/6_route_area.txt
+report_worst_slack -max > $reports/6_route_slack.txt
+report_tns >> $reports/6_route_slack.txt
+report_worst_slack -min >> $reports/6_route_slack.txt
+report_tns -min >> $reports/6_route_slack.txt
+report_clock_skew > $reports/6_route_skew.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} -digits 3 > $reports/6_route_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/6_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_route_electrical.txt
+report_clock_groups $reports/6_route_clock_groups.txt
+report_macro_leads $reports/6_route_macro_clock.txt

@@ -17,6 +17,11 @@ proc add_rectangle {net layer x0 y0 x1 y1 shape} {
     [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] $shape
 }
 
+proc add_via {net via x y} {
+  set sbox [odb::dbSBox_create [supply_wire $net] $via [to_dbu $x] [to_dbu $y] STRIPE]
+  return [box_microns $sbox]
+}
+
 proc via_top_layer {sbox} {
   set via [$sbox getBlockVia]
   if {$via eq "NULL" || $via eq ""} {
@@ -74,6 +79,7 @@ proc build_trunks {trunks} {
   # straps: trim, or cut and bridge
   set kept {}
   set lower {}
+  set placed {}
   set bridges 0
   foreach net_name [list $::power_net $::ground_net] {
     set net [$block findNet $net_name]
@@ -137,7 +143,7 @@ proc build_trunks {trunks} {
             set rows [expr {max(1, int(floor(($end_y1 - $end_y0) / ($via_height + 0.6))))}]
             for {set row 0} {$row < $rows} {incr row} {
               set y [expr {$end_y0 + ($row + 0.5) * ($end_y1 - $end_y0) / $rows}]
-              odb::dbSBox_create [supply_wire $net] $bridge_via [to_dbu $x_middle] [to_dbu $y] STRIPE
+              dict lappend placed "$net_name [to_dbu $x_middle]" [add_via $net $bridge_via $x_middle $y]
             }
           }
           incr bridges
@@ -152,7 +158,7 @@ proc build_trunks {trunks} {
           set rows [expr {int(floor(($inner_y1 - $inner_y0 - 2.0) / ($via_height + 0.6)))}]
           for {set row 0} {$row < $rows} {incr row} {
             set y [expr {$inner_y0 + 1.0 + ($row + 0.5) * ($inner_y1 - $inner_y0 - 2.0) / $rows}]
-            odb::dbSBox_create [supply_wire $net] $bridge_via [to_dbu $x_middle] [to_dbu $y] STRIPE
+            dict lappend placed "$net_name [to_dbu $x_middle]" [add_via $net $bridge_via $x_middle $y]
           }
         }
       }
@@ -168,7 +174,9 @@ proc build_trunks {trunks} {
   }
 
   # A stack whose TopMetal1 plate no longer lies under wire of its own net loses its top via, and the
-  # rest of it too unless it lands on a Metal5 tail or bridge of its own net.
+  # rest of it too unless it lands on a Metal5 tail or bridge of its own net. A rail stack's top via
+  # that overlaps or crowds a bridge or tail via goes as well, because the two cuts short.
+  set cut_spacing [to_microns [[[[ord::get_db_tech] findLayer $::trunk_layer] getLowerLayer] getSpacing]]
   set removed 0
   foreach net_name [list $::power_net $::ground_net] {
     set stale {}
@@ -183,6 +191,17 @@ proc build_trunks {trunks} {
           if {[lindex $shape 0] eq $net_name && [inside $via_box [lindex $shape 1]]} {
             set covered 1
             break
+          }
+        }
+        set column "$net_name [$sbox xCenter]"
+        if {$covered && [dict exists $placed $column] && [lsearch -exact [dict get $placed $column] $via_box] < 0} {
+          lassign $via_box x0 y0 x1 y1
+          set grown [list $x0 [expr {$y0 - $cut_spacing}] $x1 [expr {$y1 + $cut_spacing}]]
+          foreach new_box [dict get $placed $column] {
+            if {[overlaps $grown $new_box]} {
+              set covered 0
+              break
+            }
           }
         }
         if {!$covered} {
@@ -210,7 +229,64 @@ proc build_trunks {trunks} {
       }
     }
   }
-  puts "trunks: [llength $table], bridges: $bridges, stale vias removed: $removed"
+  set trimmed [trim_supply_pins $kept]
+  puts "trunks: [llength $table], bridges: $bridges, stale vias removed: $removed, pins trimmed: $trimmed"
+}
+
+# The grid builder draws each strap's pin over the full strap. Where the strap was cut back from a trunk
+# of the other net, the pin is cut back with it, or it shorts to that trunk and overhangs its own metal.
+proc trim_supply_pins {shapes} {
+  set block [ord::get_db_block]
+  set trimmed 0
+  foreach net_name [list $::power_net $::ground_net] {
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      set changed 0
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set pin_box [box_microns $box]
+        lassign $pin_box x0 y0 x1 y1
+        set pieces {}
+        if {[$layer getName] eq $::trunk_layer} {
+          foreach shape $shapes {
+            lassign $shape shape_net shape_box
+            lassign $shape_box shape_x0 shape_y0 shape_x1 shape_y1
+            if {$shape_net ne $net_name || $shape_x0 != $x0 || $shape_x1 != $x1 || ![overlaps $pin_box $shape_box]} {
+              continue
+            }
+            if {$shape_y0 <= $y0 && $shape_y1 >= $y1} {
+              set pieces {}
+              break
+            }
+            lappend pieces [list $x0 [expr {max($y0, $shape_y0)}] $x1 [expr {min($y1, $shape_y1)}]]
+          }
+        }
+        if {[llength $pieces] == 0} {
+          lappend boxes [list $layer $pin_box]
+        } else {
+          foreach piece $pieces {
+            lappend boxes [list $layer $piece]
+          }
+          set changed 1
+          incr trimmed
+        }
+      }
+      if {!$changed} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set new_pin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        lassign $box layer pin_box
+        lassign $pin_box x0 y0 x1 y1
+        odb::dbBox_create $new_pin $layer [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+      }
+      $new_pin setPlacementStatus $status
+    }
+  }
+  return $trimmed
 }
 
 proc write_power_sources {file_name fractions} {
