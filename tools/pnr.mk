@@ -28,16 +28,16 @@ $(PNR_DIR)/3_scan.odb $(PNR_DIR)/3_scan.def &: flow/lib/scan.tcl $(PNR_DIR)/2_po
 $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: flow/lib/place.tcl $(PNR_DIR)/3_scan.odb
 	$(call pnr_stage,flow/lib/place.tcl,4_place)
 
-$(PNR_DIR)/5_cts.odb $(PNR_DIR)/5_cts.def &: flow/lib/cts.tcl flow/pandeirox_mbd/clock.tcl $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/5_cts.odb $(PNR_DIR)/5_cts.def &: flow/lib/cts.tcl flow/pandeirox_mbd/clock.tcl flow/pandeirox_mbd/timing.tcl $(CONSTRAINTS) $(PNR_DIR)/4_place.odb
 	$(call pnr_stage,flow/lib/cts.tcl,5_cts)
 
-$(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.def &: flow/lib/route.tcl $(PNR_DIR)/5_cts.odb
+$(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.def &: flow/lib/route.tcl flow/pandeirox_mbd/route.tcl flow/pandeirox_mbd/timing.tcl $(PNR_DIR)/5_cts.odb
 	$(call pnr_stage,flow/lib/route.tcl,6_route)
 
 $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.def &: flow/pandeirox_mbd/eco.tcl $(PNR_DIR)/6_route.odb
 	$(call pnr_stage,flow/pandeirox_mbd/eco.tcl,7_eco)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: flow/lib/finish.tcl $(PNR_DIR)/7_eco.odb
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def &: flow/lib/finish.tcl flow/pandeirox_mbd/timing.tcl $(PNR_DIR)/7_eco.odb
 	$(call pnr_stage,flow/lib/finish.tcl,final)
 
 # the project's own floorplan check on the placed database
