@@ -99,7 +99,7 @@ foreach {macro_name pins} $macro_clock_pins {
     $capture_arrival [$source getName] [lindex $best 0]]
 
   regsub -all {[^A-Za-z0-9]+} [regsub {\.u_macro$} $macro_name ""] _ stem
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clock_lead_$stem]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$stem]
   lassign [[[lindex $best 2] getInst] getLocation] driver_x driver_y
   $buffer setLocation $driver_x $driver_y
   $buffer setPlacementStatus PLACED

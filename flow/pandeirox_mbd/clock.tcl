@@ -34,7 +34,7 @@ set channel_middle [expr {($channel_bottom + $channel_top) / 2.0}]
 
 proc clock_buffer {name x y} {
   set master [[ord::get_db] findMaster $::trunk_buffer]
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $master ${name}_buffer]
   set x [expr {round(($x - [to_microns [$master getWidth]] / 2.0) / $::site_width) * $::site_width}]
   set y [expr {round($y / $::row_height) * $::row_height}]
   $inst setLocation [to_dbu $x] [to_dbu $y]
