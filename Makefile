@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) signoff/pandeirox_mbd.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench mutants floorplan place cts route gds early check-floorplan picture final-picture check clean
+.PHONY: all model bench mutants coverage floorplan place cts route gds early check-floorplan picture final-picture check clean
 
 all: place
 
@@ -39,6 +39,9 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff-coverage
+
 # layout stages
 floorplan: $(PNR_DIR)/2_power.def
 
@@ -59,10 +62,10 @@ picture: $(PNR_DIR)/4_place.def scripts/layout_picture.tcl
 	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
 # what CI runs on every landing
-check: model bench mutants fourstate place early check-floorplan equivalence
+check: model bench mutants coverage fourstate place early check-floorplan check-chains scanshift equivalence
 
 clean:
-	rm -rf $(PNR_DIR) build/signoff-bench build/signoff-mutants build/signoff-early-place
+	rm -rf $(PNR_DIR) build/signoff-bench build/signoff-mutants build/signoff-coverage build/signoff-early-place
 
 # final layout merged with the kit's cell and SRAM layouts
 KIT = $(PDK_ROOT)/ihp-sg13g2
