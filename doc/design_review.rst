@@ -37,9 +37,10 @@ this repository that covers it. Bench runs are named by their plusargs, as in
                                                                                together; ``+test=sweep``: resets in each
                                                                                cycle of a start crossing
    R6   ``scan_en`` held constant in   serious  ``scan_en`` free in shift,     sign-off timing of ``shift`` on the
-        every mode, so its tree was             timed at 40 ns                 routed design (open); the shift
-        timed nowhere                                                          simulation toggling ``scan_en`` (open,
-                                                                               needs stitched chains)
+        every mode, so its tree was             timed at 40 ns                 routed design
+        timed nowhere                                                          (``runs/2026-12-22-signoff.rst``);
+                                                                               ``make scanshift`` shifts every chain
+                                                                               and toggles ``scan_en`` for a capture
    R7   Mode bits reached the macros   serious  synchronized mode bits, macro  ``+test=modes``: mode changes in
         unsynchronized; X mode at               enable sequencer, ``trst_n``   mid-traffic and mid-BIST; the wrappers'
         power-up                                at power-up                    port-switch assertion in every run;
@@ -55,10 +56,12 @@ this repository that covers it. Bench runs are named by their plusargs, as in
    R10  Two-lane search figure         minor    one formula for both lane      ``+test=workload``: ``FIGURE
         misstated                               counts                         search_cycles`` and ``FIGURE lanes``
    R11  SRAM read margin left out the  minor    early macro clock (about       placed and routed timing of the bank
-        scan flop's setup                       0.3 ns) required               read paths at the slow corner (open,
-                                                                               clock tree not yet built)
+        scan flop's setup                       0.3 ns) required               read paths at the slow corner and the
+                                                                               macro clock lead per macro
+                                                                               (``runs/2026-12-22-first-route.rst``)
    R12  Macro data-input hold short    minor    ``A_BM`` tied high, BIST data  hold-buffer share on the routed design
-        at the fast corner                      from one background bit        (open)
+        at the fast corner                      from one background bit        (``runs/2026-12-22-first-route.rst``,
+                                                                               2.6%, over the limit and pending)
    R13  Lane count chosen by size may  minor    none; the two-lane throughput  synthesis at both lane counts in
         stall the ingress                       is stated and measured         ``runs/``; ``bench_stall_cycles`` in the
                                                                                workload run

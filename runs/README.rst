@@ -14,10 +14,14 @@ stage did not produce the figure.
    synthesis    ``e21b9eb`` synthesis  +0.04    0        \-        \-       \-     1.237 (84,930 cells)
    synthesis 2  ``e21b9eb`` synthesis  +0.01    0        \-        \-       \-     0.970 (LANES = 2)
    placement    ``3cdedf8`` placement  +0.06    0        -0.60     \-       \-     1.525
+   chains       ``7fe5803`` placement  -0.25    -3.16    -0.60     \-       \-     1.526
+   route        ``a0a9ec3`` final      +0.18    0        +0.08     0        0      1.619
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
-ideal clocks, and its hold figure is before any hold repair.
+ideal clocks, and its hold figure is before any hold repair. Routed slack is
+the flow's own, on its extraction, in ``func``; setup at the slow corner and
+hold at the fast one. The route row's overflow is on real tracks.
 
 .. table:: Records
    :widths: 40 60
@@ -30,4 +34,6 @@ ideal clocks, and its hold figure is before any hold repair.
    ``2026-12-22-reset-bypass.rst``      reset bypass multiplexers as cells
    ``2026-12-22-mutants.rst``           bench additions for surviving mutants
    ``2026-12-22-placement.rst``         outline and bands of the first placement
+   ``2026-12-22-first-route.rst``       legal placement before stitching, trimmed
+                                        supply pins, distinct clock buffer names
    ==================================== ============================================

@@ -12,14 +12,14 @@ TAP.
 
 ![placed block](runs/pictures/place.png)
 
-The design is not signed off. It has been placed; the clock tree, routing,
-GDS and the whole sign-off run come next (see Status).
+The design is not signed off. It is routed with a GDS, and the first whole
+sign-off run is recorded with its open items (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8 ns | +0.06 ns worst setup slack, TNS 0, after placement with ideal clocks | placement |
+| core clock, slow corner | 8 ns | +0.18 ns setup, +0.08 ns hold, routed, func, flow's own extraction | route |
 | cells | about 105,000 | 84,930 after synthesis (81,142 without buffers) | synthesis |
 | lanes | 2 to 4, nearest the planned size | 4 | synthesis |
 | search, four lanes | within 16,384 cycles | 14,533 cycles (two lanes: 27,845) | bench workload |
@@ -27,9 +27,9 @@ GDS and the whole sign-off run come next (see Status).
 | BIST, all 16 macros | within 6,000 cycles | 5,181 cycles on RTL, seen through the TAP (an upper bound) | bench bist |
 | utilization at first placement | 56% | 56.1% | placement |
 | outline | 4:1 | core 4,717.44 x 1,179.36 um, die 4,737.60 x 1,202.04 um | placement |
-| scan chains | 16, within 2% | not stitched yet | open |
+| scan chains | 16, within 2% | 16 of 667 to 668 flops (0.15%), 18 lockup latches; shift simulation passes | route |
 | IR drop per rail | 2% at 1.25 times the heavier load | not run yet | open |
-| hold buffers | under 2% of cell area | not run yet | open |
+| hold buffers | under 2% of cell area | 2.6% (3,332 cells), over | route |
 | every mode closes | func, shift, capture, bist, tap | constraints pass the early sign-off in every mode; no timing of the routed design yet | early sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | mutants |
 
