@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) signoff/pandeirox_mbd.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench mutants coverage floorplan place cts route gds early check-floorplan picture final-picture check clean
+.PHONY: all model bench mutants coverage scan-shift-power floorplan place cts route gds early check-floorplan picture final-picture check clean
 
 all: place
 
@@ -41,6 +41,11 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff-coverage
+
+# scan shift at 50% toggle against the column pass that the sign-off powers
+scan-shift-power: $(PNR_DIR)/final.def
+	python3 scripts/scan_shift_power.py --def $(PNR_DIR)/final.def --spef $(PNR_DIR)/final.spef \
+	  --report build/signoff-full/report.json
 
 # layout stages
 floorplan: $(PNR_DIR)/2_power.def
