@@ -61,7 +61,7 @@ this repository that covers it. Bench runs are named by their plusargs, as in
                                                                                (``runs/2026-12-22-first-route.rst``)
    R12  Macro data-input hold short    minor    ``A_BM`` tied high, BIST data  hold-buffer share on the routed design
         at the fast corner                      from one background bit        (``runs/2026-12-22-first-route.rst``,
-                                                                               2.6%, over the limit and pending)
+                                                                               2.49%, over the limit and pending)
    R13  Lane count chosen by size may  minor    none; the two-lane throughput  synthesis at both lane counts in
         stall the ingress                       is stated and measured         ``runs/``; ``bench_stall_cycles`` in the
                                                                                workload run

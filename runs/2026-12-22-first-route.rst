@@ -53,9 +53,9 @@ Three faults were found and mended on the way.
 The bank macros' clocks lead their capture registers by 0.26 to 0.93 ns at
 the slow corner, so the early macro clock of design review R11 is in place,
 though unevenly: bank 7 and store 5 lead by about 0.9 ns, and stores 4, 6 and
-7 lead by 0.15 to 0.27 ns. A count over the final DEF gives 3,332 hold
-buffers of 0.040 mm2, 2.6% of the standard-cell area, against the limit of
-2%, because routing repairs hold with a 0.1 ns margin everywhere rather than
-only at the macro inputs. The project's own hold-buffer script does not exist
-yet. Only ``func`` was timed by the flow; the
+7 lead by 0.15 to 0.27 ns. The hold-buffer check
+(``scripts/check_hold_buffers.tcl``) counts 3,380 hold cells of 0.040 mm2,
+2.49% of the standard-cell area, against the limit of 2%. Only 509 of them,
+0.41%, drive a macro input: routing repairs hold with a 0.1 ns margin
+everywhere rather than only at the macro inputs. Only ``func`` was timed by the flow; the
 other modes are left to the sign-off run.

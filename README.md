@@ -29,7 +29,7 @@ sign-off run is recorded with its open items (see Status).
 | outline | 4:1 | core 4,717.44 x 1,179.36 um, die 4,737.60 x 1,202.04 um | placement |
 | scan chains | 16, within 2% | 16 of 667 to 668 flops (0.15%), 18 lockup latches; shift simulation passes | route |
 | IR drop per rail | 2% at 1.25 times the heavier load | not run yet | open |
-| hold buffers | under 2% of cell area | 2.6% (3,332 cells), over | route |
+| hold buffers | under 2% of cell area | 2.49% (3,380 cells), over | route |
 | every mode closes | func, shift, capture, bist, tap | constraints pass the early sign-off in every mode; no timing of the routed design yet | early sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | mutants |
 
