@@ -64,10 +64,11 @@ module bist_collar
     end else begin
       read_sampled <= bist_men && bist_ren;
       expected <= bist_data;
-      // the macro is disabled in test mode, so its output is unknown there and
-      // must not reach the scan chains through these flags
+      // a read while the macro is off its bist port counts as a mismatch, so a
+      // run that never reached the port cannot pass, and the unknown output of
+      // the disabled macro never reaches the scan chains in test mode
       for (int g = 0; g < GROUPS; g++) begin
-        mismatch[g] <= compare_allow && (|(dout[8*g +: 8] ^ {8{expected}}));
+        mismatch[g] <= !compare_allow || (|(dout[8*g +: 8] ^ {8{expected}}));
       end
       compare <= read_sampled;
     end
