@@ -406,8 +406,10 @@ module pandeirox_tb;
 
     quiet = (mode_value == MODE_FUNC) && (cycle - mode_changed > 16);
 
+    // a netlist can start in any state, and a reset that is low from time zero acts
+    // only from the first rising edge, so the first two cycles are not judged
     if (!rst_n) begin
-      if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
+      if (cycle >= 2 && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
         fail($sformatf("in reset: in_ready %b, out_valid %b, both expected 0", in_ready, out_valid));
       end
     end else if (release_edges < 2 && mode_value[0] == 1'b0) begin
