@@ -13,25 +13,27 @@ TAP.
 ![placed block](runs/pictures/place.png)
 
 The design is not signed off. It is routed with a GDS, and the first whole
-sign-off run is recorded with its open items (see Status).
+sign-off run (`runs/2026-12-22-signoff.rst`) gave SIGNOFF FAIL with 25 checks
+passed; its open items stand in `signoff/pending` (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8 ns | +0.18 ns setup, +0.08 ns hold, routed, func, flow's own extraction | route |
+| core clock, slow corner | 8 ns | func +0.024 ns setup, +0.077 ns hold (fast corner) | sign-off |
 | cells | about 105,000 | 84,930 after synthesis (81,142 without buffers) | synthesis |
 | lanes | 2 to 4, nearest the planned size | 4 | synthesis |
 | search, four lanes | within 16,384 cycles | 14,533 cycles (two lanes: 27,845) | bench workload |
 | search cycles times lanes | at most 65,536 | 58,132 | bench workload |
-| BIST, all 16 macros | within 6,000 cycles | 5,181 cycles on RTL, seen through the TAP (an upper bound) | bench bist |
+| BIST, all 16 macros | within 6,000 cycles | 5,181 cycles, seen through the TAP (an upper bound); passes on the routed netlist | bench bist, gatesim |
 | utilization at first placement | 56% | 56.1% | placement |
 | outline | 4:1 | core 4,717.44 x 1,179.36 um, die 4,737.60 x 1,202.04 um | placement |
 | scan chains | 16, within 2% | 16 of 667 to 668 flops (0.15%), 18 lockup latches; shift simulation passes | route |
-| IR drop per rail | 2% at 1.25 times the heavier load | not run yet | open |
+| IR drop per rail | 2% at 1.25 times the heavier load | 0.58% VDD, 0.44% VSS at the column pass (161.7 mW); scan shift is lighter (22.7 mW), so 0.72% at 1.25 times | sign-off, scan-shift-power |
 | hold buffers | under 2% of cell area | 2.49% (3,380 cells), over | route |
-| every mode closes | func, shift, capture, bist, tap | constraints pass the early sign-off in every mode; no timing of the routed design yet | early sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | mutants |
+| every mode closes | func, shift, capture, bist, tap | func, shift and bist close at every corner; capture -1.31 ns and tap -6.37 ns | sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | mutants |
+| DRC, LVS | clean, no waiver | 0 markers, LVS pass | sign-off |
 
 Figures come from the runs recorded in `runs/`, at the commit named there.
 Figures that rest on the SRAMs' Liberty views are estimates until the routed
@@ -78,21 +80,30 @@ check, mutants and the equivalence proof.
 ## Status
 
 The RTL is complete at four lanes and passes all eleven bench runs, the
-four-state power-up run and the equivalence proof of the synthesized netlist.
-The netlist is placed on the planned floorplan at 56.1% utilization and meets
-8 ns at the slow corner with ideal clocks. The RTL is not frozen yet.
+four-state power-up run, the equivalence proof and the gate simulations of
+both netlists. The block is placed on the planned floorplan, stitched into 16
+balanced chains, clock-tree built, routed with no router marker, and streamed
+to a GDS that passes DRC and LVS. The RTL is not frozen yet.
 
-Open, in the order they will be worked:
+The layout of the sign-off run was built from the RTL at `9194e2b`. Since
+then the BIST collar's compare changed by one line (`480b2c9`) and the bench's
+reset check (`7a44cf5`), so the committed RTL rebuilds a layout that has not
+itself been through a whole sign-off run.
 
-- scan chains are swapped in but not stitched, so the shift simulation and
-  the chain balance check have not run;
-- clock tree with the early macro clock, routing, fill and GDS;
-- the whole sign-off run in every mode, with power, IR drop, DRC and LVS;
-- coverage, which joins CI at RTL freeze;
-- two surviving mutants that want cases aimed at them, and three that the
-  ports cannot show (see `runs/2026-12-22-mutants.rst`);
+Open, from `signoff/pending`:
+
+- capture and tap timing (the test-mode bypass path and the `test_mode` net,
+  unrepaired because the flow repairs in func only);
+- shift-mode capacitance on three nets and the port buffers;
+- the RTL comparison of the bank request registers, which the equivalence
+  proof covers and `[[retimed]]` should take;
+- hold buffers at 2.49% of cell area against 2%;
+- `runs/signoff.csv`, written by a whole run with `--record`;
+- two surviving mutants want cases aimed at them, and three cannot be seen at
+  the ports (`runs/2026-12-22-mutants.rst`);
 - the block is about 19% under its planned 105,000 cells, because a lane
   synthesizes to about 7,000 cells rather than 12,000.
 
-Stages are redone when their inputs' content changes: synthesis depends on a
-checksum stamp of its sources. The layout stages still follow file dates.
+Stages are redone when their inputs' content changes for synthesis, which
+depends on a checksum stamp of its sources. The layout stages still follow
+file dates.
