@@ -16,12 +16,15 @@ stage did not produce the figure.
    placement    ``3cdedf8`` placement  +0.06    0        -0.60     \-       \-     1.525
    chains       ``7fe5803`` placement  -0.25    -3.16    -0.60     \-       \-     1.526
    route        ``a0a9ec3`` final      +0.18    0        +0.08     0        0      1.619
+   sign-off     ``a0a9ec3`` sign-off   +0.024   0        +0.077    \-       0      1.619 (func)
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
 ideal clocks, and its hold figure is before any hold repair. Routed slack is
 the flow's own, on its extraction, in ``func``; setup at the slow corner and
-hold at the fast one. The route row's overflow is on real tracks.
+hold at the fast one. The route row's overflow is on real tracks. The
+sign-off row is the sign-off command's own func figures on its extraction;
+capture and tap fail there (``2026-12-22-signoff.rst``).
 
 .. table:: Records
    :widths: 40 60
@@ -36,4 +39,6 @@ hold at the fast one. The route row's overflow is on real tracks.
    ``2026-12-22-placement.rst``         outline and bands of the first placement
    ``2026-12-22-first-route.rst``       legal placement before stitching, trimmed
                                         supply pins, distinct clock buffer names
+   ``2026-12-22-signoff.rst``           bench reset check, BIST read off the port,
+                                        the open items of the first whole run
    ==================================== ============================================
