@@ -45,9 +45,8 @@ The tools the project needs are the synthesizer, the place-and-route tool, the
 simulator and the equivalence checker named in `tools/README.rst`, OpenROAD
 and KLayout for pictures, Python 3 with NumPy and pytest, and the machine's
 `signoff` command, which is the project's sign-off. `make check` runs what CI
-runs: the model's tests, the bench through `signoff`, synthesis, floorplan,
-power grid, scan flop swap and placement, the early sign-off, the floorplan
-check, mutants and the equivalence proof.
+runs, and a whole sign-off run is `signoff run signoff/pandeirox_mbd.toml`
+after `make gds`.
 
 | Target | Does |
 |---|---|
@@ -58,7 +57,11 @@ check, mutants and the equivalence proof.
 | `make early` | early sign-off on the placed DEF in every mode |
 | `make check-floorplan` | the project's own floorplan and density check |
 | `make fourstate` | four-state power-up simulation |
-| `make check` | all of the above that CI runs |
+| `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
+| `make check-chains`, `make scanshift` | chain trace and balance check, shift simulation through every chain |
+| `make gds` | clock tree, routing, ECO, fill and the GDS merge under `build/pnr` |
+| `make check-hold-buffers`, `make scan-shift-power` | hold-buffer share, scan shift power against the column pass |
+| `make check` | what CI runs: model, bench, mutants, coverage, four-state run, placement, early sign-off, floorplan and chain checks, shift simulation, equivalence |
 
 ## Layout of the repository
 
