@@ -32,7 +32,7 @@ this repository that covers it. Bench runs are named by their plusargs, as in
                                                                                workload on a two-lane build with the
                                                                                bank assertion live
    R5   ``rst_n`` alone cleared the    serious  toggles, BIST controller and   ``+test=resets``: status kept across
-        clk end of the BIST toggles,            fail bits reset from          ``rst_n`` after a failing run with no new
+        clk end of the BIST toggles,            fail bits reset from           ``rst_n`` after a failing run with no new
         faking a start or a pass                ``trst_n`` only                run, ``trst_n`` in mid-BIST, both resets
                                                                                together; ``+test=sweep``: resets in each
                                                                                cycle of a start crossing

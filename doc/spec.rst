@@ -23,9 +23,9 @@ Data flow
 .. table:: Units
    :widths: 20 55 25
 
-   ==================== ========================================================= ==================
+   ==================== ======================================================= ====================
    Unit                 Work                                                      Place
-   ==================== ========================================================= ==================
+   ==================== ======================================================= ====================
    ingress              packet parsing, configuration sets, rotation of two      south band, middle
                         points per beat, channel sums
    spectrum store       eight 256x32 macros, two dataset halves                  store row, south
@@ -39,7 +39,7 @@ Data flow
    egress               result queue and output register slice                   north band, middle
    memory BIST          March C- controller and one collar per macro             channel, macros
    TAP and test control 1149.1 controller, mode synchronizers, enable sequencer  west end
-   ==================== ========================================================= ==================
+   ==================== ======================================================= ====================
 
 The ingress accepts one 64-bit beat per cycle, which carries two spectral
 points of 16-bit I and Q. A dataset is 64 period packets of 257 beats (a

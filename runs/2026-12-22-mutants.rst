@@ -31,8 +31,8 @@ run and the reason each is still alive:
    rotation rounding bit                     changes a weight by one LSB at rare points, lost
                                              in the channel average; a case aimed at it is
                                              needed
-   ``ds_complete``, ``slot_valid`` not reset  a 16-cycle reset clocks both clear before the
-                                             ports can see them
+   ``ds_complete``, ``slot_valid``           left without reset; a 16-cycle reset clocks
+                                             both clear before the ports can see them
    BIST collar enables                       show only with a faulty memory, which the bench
                                              cannot make
    write address reads ``pass_stage[0]``     the pass number is held through the 10-cycle

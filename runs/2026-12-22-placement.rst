@@ -48,14 +48,14 @@ freeze.
 .. table:: Worst setup paths at placement
    :widths: 70 30
 
-   ================================================================ ========
-   Path                                                             Slack
-   ================================================================ ========
+   ================================================================== ========
+   Path                                                               Slack
+   ================================================================== ========
    ``in_data[3]`` to the ingress error counter (3.2 ns input budget)  +0.06 ns
-   bank macro ``A_DOUT`` to a BIST collar mismatch flag             +0.07 ns
-   bank macro ``A_DOUT`` to the bank read-data registers            +0.39 ns
-   ``tdi`` to the TAP's first data register bit                     +0.76 ns
-   ================================================================ ========
+   bank macro ``A_DOUT`` to a BIST collar mismatch flag               +0.07 ns
+   bank macro ``A_DOUT`` to the bank read-data registers              +0.39 ns
+   ``tdi`` to the TAP's first data register bit                       +0.76 ns
+   ================================================================== ========
 
 The bank read margin (+0.39 ns with ideal clocks) is near the plan's 0.37 ns
 estimate, so the early macro clock of R11 is still needed once the tree is
