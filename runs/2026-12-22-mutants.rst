@@ -12,10 +12,17 @@ more in control logic, and runs the eleven bench runs against each.
    ====================================== ========= ========= ========
    first, RTL at ``670c7f9``              24 of 30  passed    fail
    clean clone at ``2d248ac``             26 of 30  17 of 20  pass
+   whole sign-off run, RTL ``9194e2b``    25 of 30  17 of 20  fail
+   after the collar fix, ``7a44cf5``      26 of 30  16 of 20  pass
    ====================================== ========= ========= ========
 
 The first run took five minutes and the second, in a clean clone as CI runs
-it, 633 s at four jobs on a loaded machine. Between them the bench gained the
+it, 633 s at four jobs on a loaded machine. The collar change of ``9194e2b``
+moved the draw, and the new survivor held ``A_BIST_EN`` low in bist mode while
+every run passed: a BIST run that never reached the macros' BIST port read as
+a pass. That was a test escape in the design, mended in ``480b2c9`` (a read
+off the port now counts as a mismatch), after which the same draw was caught
+again. Between them the bench gained the
 edge and saturation cases and its reset sweeps. The survivors of the passing
 run and the reason each is still alive:
 
