@@ -49,7 +49,7 @@
   "bench": {
     "top": "pandeirox_tb",
     "files": ["tb/pandeirox_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 10,
@@ -64,7 +64,8 @@
       "+test=tap",
       "+test=modes +seed=3",
       "+test=resets +seed=4",
-      "+test=sweep +seed=5"
+      "+test=sweep +seed=5",
+      "+test=reset_in_packet"
     ]
   },
   "spec": "doc/spec.rst",

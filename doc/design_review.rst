@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed once before design work, against the requirements
-alone, by working concrete cases through it. Each finding below gives the
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it, and a second reading of the plan gave
+R14 to R19. Each finding below gives the
 failing case, its severity, the fix now in :doc:`spec`, and the test or run in
 this repository that covers it. Bench runs are named by their plusargs, as in
 ``design.json``. Items marked open are listed in ``signoff/pending`` or
@@ -65,4 +66,38 @@ this repository that covers it. Bench runs are named by their plusargs, as in
    R13  Lane count chosen by size may  minor    none; the two-lane throughput  synthesis at both lane counts in
         stall the ingress                       is stated and measured         ``runs/``; ``bench_stall_cycles`` in the
                                                                                workload run
+   R14  A dataset that refills a       serious  the loader latches slots,      ``+test=config_change``: three datasets
+        released store half replaced            period count and error count   of period count 32 or less with
+        the configuration copy that             at load start; a half is       different configurations and error
+        the older search still used             released when its load ends    counts, every result against the model,
+                                                                               and the overlap of dataset 2 with the
+                                                                               search of dataset 0 asserted
+                                                                               (``make probes``: ``config_copy``)
+   R15  No production test reached     serious  a parity scan flop on each     ``make probes``: ``observe``, a stuck
+        the macros' functional                  macro's functional inputs, a   net on bank 3 ``A_ADDR[8]`` and on store
+        inputs, nor the read-data               scan flop in each bank's       2 ``A_DIN[9]`` changes the captured
+        side of the bypass                      bypass select                  parity, and either side of the bypass
+                                                                               reaches the lane inputs; ``A_MEN`` behind
+                                                                               its enable gate and ``A_DOUT`` into the
+                                                                               read register stay with the functional
+                                                                               tests
+   R16  One background bit on every    serious  odd data bits carry the        ``make probes``: ``bist_short_read`` and
+        data pin let shorts between             inverted background, compare   ``bist_short_write`` set exactly the
+        bits pass BIST; a mask that             against the same; the mask     shorted macro's fail bit, and fail on the
+        followed it wrote nothing               was tied high already          single-bit collar; ``+test=bist``
+   R17  After BIST or scan the         serious  the core reset synchronizer    ``+test=modes``: a BIST window in
+        datapath resumed on                     is cleared while either mode   mid-search, a test-mode window with
+        destroyed data                          bit is set, kept off the       ``scan_en`` toggling, and an exit by
+                                                chains                         Test-Logic-Reset, each followed by exact
+                                                                               results from sequence 0; ``make probes``:
+                                                                               ``mode_exit``
+   R18  A beat held through a core     serious  ``in_first`` marks each        ``+test=reset_in_packet``: ``rst_n`` in
+        reset in mid-packet was                 header; the parser resets      a data packet, between packets and in a
+        parsed as a header                      into discarding                configuration packet, then the
+                                                                               ``framing`` case; fails on the parser
+                                                                               without ``in_first``
+   R19  Test-Logic-Reset through       minor    none needed: the mode          ``+test=tap``: five ``tms`` ones clear
+        ``tms`` left the mode bits              register is cleared in         the mode; ``+test=modes``: the core
+        set                                     Test-Logic-Reset, however      returns to ``func`` that way
+                                                reached
    ==== ============================== ======== ============================== ==========================================

@@ -29,6 +29,21 @@ asserted at power-up for at least three ``tck`` cycles, because the mode
 register has no power-on value, and ``rst_n`` for at least 16 ``clk`` cycles.
 Both resets may be asserted at any time and in any order.
 
+Ingress source
+--------------
+
+The block has 143 signal pins, of which the ingress stream takes 68 on the
+south edge. The correlator array must drive ``in_first`` high on the header
+beat of every packet and low on every other beat, within the same 3.2 ns as
+``in_valid`` and ``in_last``. Where the source is not reset with the block, it
+must hold its beat through ``rst_n``, as valid/ready requires, and then go on
+with the same stream. The block drops the rest of an interrupted packet
+without counting an error and takes the next header whole, so no packet needs
+to be sent again. A core reset still returns the configuration sets to their
+reset value and loses the dataset in progress. The source should therefore
+send a configuration packet next, and the period packets after the
+interrupted one count as errors until the next period 0.
+
 TAP chaining
 ------------
 

@@ -9,7 +9,7 @@ in :doc:`spec`.
 Ports
 -----
 
-.. table:: Ports (142 signal pins)
+.. table:: Ports (143 signal pins)
    :widths: 16 7 8 12 12 45
 
    ============= ===== ======= ======== ========= ===================================
@@ -18,6 +18,7 @@ Ports
    clk           in    1       south    \         core clock, 8 ns (40 ns in shift)
    rst_n         in    1       south    async     core reset, low
    in_valid      in    1       south    clk       ingress beat valid
+   in_first      in    1       south    clk       header beat of a packet
    in_last       in    1       south    clk       last beat of a packet
    in_data       in    64      south    clk       ingress beat
    in_ready      out   1       south    clk       ingress beat taken
@@ -46,8 +47,9 @@ reset. The bench's budgets at the ports are in :doc:`spec`.
 Ingress packets
 ---------------
 
-Every packet begins with a header beat and ends with the beat that has
-``in_last`` set. Bits 63:60 of the header give the packet type.
+Every packet begins with a header beat, which has ``in_first`` set, and ends
+with the beat that has ``in_last`` set. ``in_first`` is low on every other
+beat. Bits 63:60 of the header give the packet type.
 
 .. table:: Packet types
    :widths: 12 20 68
@@ -57,7 +59,7 @@ Every packet begins with a header beat and ends with the beat that has
    ====== ================= =================================================
    1      period data       256 beats; header bits 5:0 are the period index
    2      configuration     11 beats
-   other  none              discarded up to and including ``in_last``
+   other  none              discarded (see Framing)
    ====== ================= =================================================
 
 In a period data packet, body beat n (0 to 255) carries channel ``n >> 4``.
@@ -103,22 +105,64 @@ abandoned dataset, and the next index after each correct period.
    body shorter or longer than 256    partial dataset abandoned, one error
    ================================== ==========================================
 
-An abandoned dataset is never searched, and its store half is reused. A
-period 0 packet that abandons a partial dataset counts one error for the
-abandonment, besides any error of its own. Every
-malformed packet counts one error: an unknown type, a header with ``in_last``
-set, a body that ends early or goes on past its length (the extra beats are
-discarded up to ``in_last``), a configuration with P of 0 or above 64, and a
-period index out of order. A configuration packet loads the pending set only
-when it has been taken whole and correct, so a malformed one never changes it.
-The error count of a dataset covers the malformed packets from the completion
-of the previous dataset, or from reset, to this dataset's completion, and
-saturates at 255.
+An abandoned dataset is never searched, and its store half is reused. A period
+0 packet that abandons a partial dataset counts one error for the abandonment,
+besides any error of its own. Every malformed packet counts one error: an
+unknown type, a header with ``in_last`` set, a beat without ``in_first`` where
+a header is due, a body that ends early (at ``in_last`` or at the next
+``in_first``) or goes on past its length (the extra beats are discarded), a
+configuration with P of 0 or above 64, and a period index out of order. A
+configuration packet loads the pending set only when it has been taken whole
+and correct, so a malformed one never changes it. The error count of a dataset
+covers the malformed packets from the completion of the previous dataset, or
+from reset, to this dataset's completion, and saturates at 255.
 
 Configuration and datasets meet at the pending set. A configuration packet
 that arrives during a dataset changes only the pending set, and applies to the
 next dataset whose period 0 is taken after it. The dataset being received and
 the one being searched keep the configuration they started with.
+
+Framing
+~~~~~~~
+
+The ingress is always in one of three states: expecting a header, inside a
+body, or discarding. A beat with ``in_first`` set is parsed as a header in
+every state.
+
+.. table:: Framing
+   :widths: 20 14 66
+
+   ==================== ============ ===========================================
+   State                ``in_first`` Outcome
+   ==================== ============ ===========================================
+   expecting a header   1            header
+   expecting a header   0            malformed, one error; the ingress is
+                                     discarding, or expects a header if the
+                                     beat has ``in_last``
+   inside a body        0            body beat
+   inside a body        1            the body ends early: one error, a period
+                                     body abandons the partial dataset and a
+                                     configuration body leaves the pending set
+                                     as it was; the beat is then a header
+   discarding           0            dropped without an error; after a beat
+                                     with ``in_last`` a header is expected
+   discarding           1            header
+   ==================== ============ ===========================================
+
+The ingress is discarding after ``rst_n`` and at power-up. A packet that a
+reset interrupts is therefore dropped up to its ``in_last`` without an error,
+and a header that the source holds through the reset is taken. Every
+malformed packet that is discarded ends the same way, at ``in_last`` or at the
+next ``in_first``, and its error is counted once, on the beat that made it
+malformed.
+
+A beat without ``in_first`` where a header is due is counted and dropped like
+a packet of unknown type. It does not abandon a partial dataset, so a later
+period packet with the expected index continues that dataset. A header that
+cuts a period body short is checked after the abandonment, against expected
+index 0. The errors of one beat add up, to three at most (a configuration body
+cut short by a period 0 header that has ``in_last``, while a dataset is
+partial).
 
 Flow control
 ~~~~~~~~~~~~
@@ -176,12 +220,15 @@ Shared resources
                                   loader reads only a full one; a half becomes
                                   empty in the cycle after its last read
    configuration sets             see Datasets above; a set is copied at
-                                  period 0 of each dataset
+                                  period 0 of each dataset, and the loader
+                                  latches the copy at load start, so a dataset
+                                  that refills a released half never changes the
+                                  search in progress
    TAP update against traffic     a MODE update changes the macros' port only
                                   through the enable sequencer; entering
-                                  ``bist`` during a search spoils that search's
-                                  result; BIST_START outside ``bist`` ends at once
-                                  as a failed run
+                                  ``bist`` resets the core, which drops every
+                                  dataset and result in progress; BIST_START
+                                  outside ``bist`` ends at once as a failed run
    ============================== ================================================
 
 TAP
@@ -239,13 +286,28 @@ Resets
    rst_n    at least 16 ``clk`` cycles; ``in_ready`` and ``out_valid`` fall at
             once; ``in_ready`` rises on the third ``clk`` edge after release; the configuration
             sets return to their reset value, both store halves empty, queued
-            results are lost and the sequence number restarts at 0; the TAP,
-            the mode and the BIST status are kept
+            results are lost and the sequence number restarts at 0; the
+            ingress discards up to the next ``in_last`` or ``in_first``
+            without an error; the TAP, the mode and the BIST status are kept
    trst_n   at least 3 ``tck`` cycles; the TAP goes to Test-Logic-Reset with
             IDCODE, the mode returns to ``func``, a BIST run stops, ``done`` reads
             0 and the fail bits are cleared; streams and results are unaffected
             unless the mode was ``bist`` or ``test_mode``
+   mode     while ``bist_mode`` is set outside ``test_mode``, the core is held
+            in reset as by ``rst_n``: ``in_ready`` and ``out_valid`` are low from
+            the third ``clk`` edge after the MODE update; every exit from
+            ``test_mode`` or ``bist_mode`` (a MODE update, Test-Logic-Reset or
+            ``trst_n``) resets the core for two cycles, so ``in_ready`` and
+            ``out_valid`` are low up to the fourth ``clk`` edge after the update
+            and beats are taken from the fifth; the sequence number restarts at 0
    ======== ===================================================================
+
+In ``test_mode`` the core sees ``rst_n`` directly and the streams carry no
+meaning, so the source must hold ``in_valid`` low, and the sink ``out_ready``
+low, until the fifth ``clk`` edge after ``test_mode`` is cleared.
+Test-Logic-Reset clears the mode register on the ``tck`` edge after the
+controller enters it, which from Run-Test/Idle is the fourth clock with ``tms``
+high.
 
 ``trst_n`` must be asserted at power-up, because the mode register has no
 power-on value of its own. SRAM contents are never reset.

@@ -50,8 +50,23 @@ points of a channel are averaged into one visibility, which is written to the
 spectrum store. Configuration packets load a pending set. The pending set
 becomes the active set when the next dataset's first period is accepted, and
 the slot positions and the period count are copied beside the store half that
-the dataset fills. The loader uses only that copy, so a dataset is always
-searched under the configuration it was received with.
+the dataset fills. At the start of a grid load the loader latches the head
+half's slot positions, period count and error count into registers of its own,
+and the search and the peak unit use only those. A half is released when its
+load ends, so the next dataset may refill it and its copy while the search of
+the older one still runs (with a period count of 32, or at two lanes), and
+every dataset is still searched under the configuration it was received
+with.
+
+The packet parser frames the stream by ``in_first`` and ``in_last`` and keeps
+one of three states: expecting a header, inside a period or configuration
+body, or discarding. A beat with ``in_first`` is parsed as a header in every
+state, so a packet that is cut short costs no more than itself. The parser
+resets into discarding, because ``rst_n`` can fall in mid-packet while the
+source holds its next beat, and that beat may be I/Q data. Its next state and
+error increment are decoded from the beat in the cycle it is taken, and
+``in_ready`` stays a register output gated only by the store's full flags. The
+framing rules and their error counts are given in :doc:`interface`.
 
 When a dataset is complete and the grid is free, the search starts. The loader
 scatters the dataset into the grid in about 1,024 cycles and frees its store
@@ -311,6 +326,14 @@ store read, with margin. The minimum of ``trst_n`` covers the TAP and, because
 ``clk`` edge while it is low. ``trst_n`` must be asserted at power-up, since the
 mode register has no power-on value of its own. In ``test_mode`` both
 synchronizers are bypassed and every ``clk`` flop sees ``rst_n`` directly.
+
+The core reset synchronizer is also cleared, synchronously, in every cycle in
+which the synchronized ``test_mode`` or ``bist_mode`` is 1. The core is
+therefore held in reset throughout ``bist`` mode, and every exit from
+``test_mode`` or ``bist_mode`` gives it a reset of two cycles, as ``rst_n``
+would. Scan or BIST thus leaves no datapath state behind, and no result of a
+dataset interrupted by a test mode ever leaves the block. The stages of this
+synchronizer are kept off the chains, so that shifting cannot load them.
 Because both ends of each toggle pair between ``tck`` and ``clk`` are reset
 only from ``trst_n``, a core reset can neither start a BIST run nor fake its
 completion.
@@ -337,14 +360,15 @@ synchronizers that are on no chain. ``A_BIST_EN`` of every macro follows
 ``bist_mode`` while ``test_mode`` is low. A sequencer in ``clk`` holds every
 macro's ``A_MEN`` and ``A_BIST_MEN`` low in the cycle before and the cycle after
 each change of ``A_BIST_EN``, as the macro datasheet requires, and holds them
-low throughout ``test_mode``. Entering ``bist`` mode while a search runs stops
-the functional accesses, so that search's result is not meaningful.
+low throughout ``test_mode``. Entering ``bist`` mode while a search runs resets
+the core, so that search and every dataset held in the store are dropped.
 
 Test
 ----
 
 Every ``clk`` register is a scan flop except the two-stage synchronizers of
-the mode bits, which hold the test mode during scan. The TAP and its registers
+the mode bits, which hold the test mode during scan, and the core reset
+synchronizer. The TAP and its registers
 are in ``tck`` and stay off the chains for the same reason, and no chain ends
 on the first stage of a synchronizer. Sixteen chains of equal length (within
 2%) are stitched by placement after global placement. A lockup latch
@@ -358,14 +382,28 @@ read-data registers hold through capture, because their clock gate's
 functional enable is off, so no unknown macro output reaches a chain. A bypass
 multiplexer behind each read-data register returns the bank's last registered
 write data to the crossbar, so the logic on both sides of the macros stays
-testable, and the bank read path gains no logic.
+testable, and the bank read path gains no logic. Its select is the AND of
+``test_mode`` and a scan flop of the bank (``bypass_select``, loaded with
+``test_mode``), so capture can pass either the write register or the held
+read-data register to the crossbar.
+
+The macros' functional inputs are read by nothing else in ``test_mode``. Each
+macro wrapper therefore has a scan flop (``pin_parity``) that captures the XOR
+of the functional ``men``, ``wen``, ``ren``, address and data inputs in every
+cycle, so a stuck net between the bank or store registers and the macro pins
+shows on the chains. Two connections remain covered by the functional tests
+alone: the macro's ``A_MEN`` behind its enable gate, which is held low in
+``test_mode``, and the path from ``A_DOUT`` into the read-data registers.
 
 Memory BIST runs March C- (10N) on all 16 macros in parallel through their
 BIST ports: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
 up(r0), over 512 addresses. A central controller broadcasts address, operation
 and data background, one operation a cycle. Each collar registers the
-operation beside its macro, expands the background to the data pins, compares
-the read data in the following cycle and keeps a sticky fail bit. The 256-word
+operation beside its macro, writes the background on the even data bits and
+its inverse on the odd ones, with ``A_BIST_BM`` all ones, compares the read
+data against the same pattern in the following cycle and keeps a sticky fail
+bit. A short between neighbouring data bits therefore reads wrong in every
+March element. The 256-word
 macros skip every operation whose address bit 8 is set. A run takes 5,120
 operations plus a few cycles of pipeline and start-up, within 6,000 core
 cycles. A run that cannot finish (``bist_mode`` low or ``test_mode`` high at

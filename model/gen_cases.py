@@ -17,15 +17,21 @@ CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(_
 
 # packet encoding
 
-def packet(header, body, last_at=None):
-    beats = [[0, header]]
-    beats.extend([0, word] for word in body)
+def packet(header, body, last_at=None, first=True):
+    words = [header] + list(body)
     if last_at is None:
-        last_at = len(beats) - 1
+        last_at = len(words) - 1
     else:
         last_at += 1
-    beats[last_at][0] = 1
-    return [tuple(beat) for beat in beats[:last_at + 1]]
+    return [model.Beat(first and index == 0, index == last_at, word) for index, word in enumerate(words[:last_at + 1])]
+
+
+def unended(header, body):
+    return [model.Beat(index == 0, False, word) for index, word in enumerate([header] + list(body))]
+
+
+def after_reset(beats):
+    return [beats[0]._replace(reset=True)] + beats[1:]
 
 
 def data_header(period, extra=0):
@@ -121,10 +127,7 @@ def constant_spectra(values_i, values_q, periods):
 
 
 def search_only(config, spectra):
-    beats = config_packet(config) + dataset_packets(spectra)
-    ingress = model.Ingress()
-    for last, data in beats:
-        ingress.beat(last, data)
+    ingress = model.receive(config_packet(config) + dataset_packets(spectra))
     return model.search(ingress.completed[-1])[0]
 
 
@@ -222,10 +225,7 @@ def tied_spectra(rng):
                 turns = delay * slots[channel] / model.BINS + rate * period / model.PERIODS
                 values[channel, period] = round(amplitude * math.cos(2 * math.pi * turns))
         spectra = constant_spectra(values, np.zeros_like(values), 4)
-        beats = config_packet(config) + dataset_packets(spectra)
-        ingress = model.Ingress()
-        for last, data in beats:
-            ingress.beat(last, data)
+        ingress = model.receive(config_packet(config) + dataset_packets(spectra))
         grid_i, grid_q = model.transform(*model.load_grid(ingress.completed[-1]))[0][-1]
         power = model.natural_power(grid_i, grid_q)
         if np.count_nonzero(power == power.max()) == 2:
@@ -299,6 +299,91 @@ def queue_case(rng):
     return beats
 
 
+def framing_case(rng):
+    first = random_configuration(rng, 2)
+    second = random_configuration(rng, 2)
+    spectra_a = fringe_spectra(rng, first, 14.6, 8.3, 3000, 1500)
+    spectra_b = fringe_spectra(rng, first, -33.1, -4.4, 3000, 1500)
+    spectra_c = fringe_spectra(rng, second, 48.7, 12.9, 3000, 1500)
+    second_body = config_body(second.slots, second.phasors, second.slope, second.periods)
+
+    # the tail of a packet that began before reset, ended by in_last
+    beats = packet(rng.getrandbits(64), [rng.getrandbits(64) for beat in range(29)], first=False)
+    beats += config_packet(first)
+
+    # headers without in_first, one with a body and one alone, leave the dataset open
+    beats += data_packet(0, *spectra_a[0])
+    beats += packet(data_header(1), data_body(*spectra_a[1]), first=False)
+    beats += packet(data_header(1), [], first=False)
+    beats += data_packet(1, *spectra_a[1])
+
+    # in_first cuts a configuration body and then a period body
+    beats += unended(config_header(), second_body[:6])
+    beats += data_packet(0, *spectra_b[0])
+    beats += unended(data_header(1), data_body(*spectra_b[1])[:100])
+    beats += data_packet(0, *spectra_b[0])
+
+    # an unknown packet with no in_last, discarded up to the next in_first
+    beats += unended(0x6 << 60, [rng.getrandbits(64) for beat in range(7)])
+    beats += data_packet(1, *spectra_b[1])
+
+    # three errors on one beat: a body cut, a dataset abandoned and a header with in_last
+    beats += data_packet(0, *spectra_c[0])
+    beats += unended(config_header(), second_body[:4])
+    beats += packet(data_header(0), [])
+
+    # a body past its length, discarded up to the next in_first
+    beats += unended(data_header(0), data_body(*spectra_c[0]) + data_body(*spectra_c[1])[:3])
+    beats += config_packet(second)
+    beats += dataset_packets(spectra_c)
+    return beats
+
+
+def reset_in_packet_case(rng):
+    configs = [random_configuration(rng, 1) for number in range(4)]
+    spectra = [fringe_spectra(rng, config, rng.uniform(-60, 60), 0.0, 3000, 1500) for config in configs]
+    interrupted = data_packet(0, *fringe_spectra(rng, configs[0], 5.5, 0.0, 3000, 1500)[0])
+    other = random_configuration(rng, 1)
+    other_packet = config_packet(other)
+
+    # rst_n after body beat 5 of a data packet
+    beats = config_packet(configs[0]) + dataset_packets(spectra[0])
+    beats += interrupted[:7]
+    beats += after_reset(interrupted[7:])
+    beats += config_packet(configs[1]) + dataset_packets(spectra[1])
+
+    # rst_n between packets, before a configuration
+    beats += after_reset(config_packet(configs[2])) + dataset_packets(spectra[2])
+
+    # rst_n after body beat 4 of a configuration
+    beats += other_packet[:6]
+    beats += after_reset(other_packet[6:])
+    beats += config_packet(configs[3]) + dataset_packets(spectra[3])
+    return beats
+
+
+def config_copy_case(rng):
+    # dataset 2 refills half 0 and its description while dataset 0 is still searched
+    first = random_configuration(rng, 32)
+    second = random_configuration(rng, 24)
+    third = random_configuration(rng, 20)
+
+    beats = config_packet(first)
+    beats += dataset_packets(fringe_spectra(rng, first, 21.7, 4.35, 3000, 1500))
+
+    beats += config_packet(second)
+    beats += packet(0x5 << 60, [rng.getrandbits(64) for beat in range(3)])
+    beats += packet(data_header(0), [])
+    beats += dataset_packets(fringe_spectra(rng, second, -37.45, -7.8, 3000, 1500))
+
+    beats += config_packet(third)
+    beats += packet(0x9 << 60, [])
+    beats += packet(data_header(4), data_body(*fringe_spectra(rng, third, 0.0, 0.0, 3000, 1500)[0]))
+    beats += packet(config_header(), config_body(first.slots, first.phasors, first.slope, 0))
+    beats += dataset_packets(fringe_spectra(rng, third, 44.2, 11.6, 3000, 1500))
+    return beats
+
+
 CASES = [
     ("workload", workload_case),
     ("config_change", config_change_case),
@@ -307,6 +392,9 @@ CASES = [
     ("full_scale", full_scale_case),
     ("error_saturation", error_saturation_case),
     ("queue", queue_case),
+    ("framing", framing_case),
+    ("reset_in_packet", reset_in_packet_case),
+    ("config_copy", config_copy_case),
 ]
 
 

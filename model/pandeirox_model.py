@@ -3,6 +3,7 @@ import argparse
 import math
 import os
 import sys
+from collections import namedtuple
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -64,6 +65,11 @@ def pack_complex(value_i, value_q):
 
 def unpack_complex(word):
     return signed16((word >> 16) & 0xFFFF), signed16(word & 0xFFFF)
+
+
+# reset marks rst_n asserted alone before the beat is offered, once every result
+# of the earlier beats has been taken
+Beat = namedtuple("Beat", ["first", "last", "data", "reset"], defaults=[False])
 
 
 @dataclass
@@ -163,7 +169,8 @@ class Ingress:
         self.errors = 0
         self.fill_half = 0
         self.in_dataset = False
-        self.state = "header"
+        # reset can fall in mid-packet, so the first beats are dropped up to in_last or in_first
+        self.state = "discard"
         self.body = []
         self.period = 0
         self.vis_i = None
@@ -177,15 +184,29 @@ class Ingress:
         self.in_dataset = False
         self.expected = 0
 
-    def beat(self, last, data):
-        if self.state == "header":
+    def beat(self, first, last, data):
+        if first:
+            self.cut_body()
+            self.state = "header"
             self.header(last, data)
+        elif self.state == "header":
+            self.count_error()
+            if not last:
+                self.state = "discard"
         elif self.state == "data":
             self.data_body(last, data)
         elif self.state == "config":
             self.config_body(last, data)
         elif last:
             self.state = "header"
+
+    # a header inside a body ends that body early
+    def cut_body(self):
+        if self.state == "data":
+            self.count_error()
+            self.abandon()
+        elif self.state == "config":
+            self.count_error()
 
     def header(self, last, data):
         packet_type = data >> 60
@@ -274,6 +295,13 @@ class Ingress:
             self.count_error()
             return
         self.pending = config
+
+
+def receive(beats):
+    ingress = Ingress()
+    for beat in beats:
+        ingress.beat(beat.first, beat.last, beat.data)
+    return ingress
 
 
 # grid and passes
@@ -479,14 +507,23 @@ def dump_search(directory, number, dataset, peak, trace):
 
 def run(beats, dump_directory=None):
     ingress = Ingress()
-    for last, data in beats:
-        ingress.beat(last, data)
+    sequences = []
+    for beat in beats:
+        if beat.reset:
+            sequences.append(ingress.completed)
+            ingress = Ingress()
+        ingress.beat(beat.first, beat.last, beat.data)
+    sequences.append(ingress.completed)
+
     words = []
-    for number, dataset in enumerate(ingress.completed):
-        peak, exponent, trace = search(dataset)
-        words.extend(result_words(peak, number, dataset.errors, exponent))
-        if dump_directory is not None:
-            dump_search(dump_directory, number, dataset, peak, trace)
+    number = 0
+    for completed in sequences:
+        for sequence, dataset in enumerate(completed):
+            peak, exponent, trace = search(dataset)
+            words.extend(result_words(peak, sequence, dataset.errors, exponent))
+            if dump_directory is not None:
+                dump_search(dump_directory, number, dataset, peak, trace)
+            number += 1
     return words
 
 
@@ -496,7 +533,8 @@ def read_beats(path):
     count = int(lines[0], 16)
     beats = []
     for line in lines[1:count + 1]:
-        beats.append((int(line[0], 16), int(line[1:], 16)))
+        flags = int(line[0], 16)
+        beats.append(Beat(flags >> 1 & 1, flags & 1, int(line[1:], 16), flags >> 2 & 1))
     if len(beats) != count:
         raise ValueError(f"{path}: {count} beats announced, {len(beats)} found")
     return beats
@@ -504,8 +542,9 @@ def read_beats(path):
 
 def write_beats(path, beats):
     lines = [f"{len(beats):x}"]
-    for last, data in beats:
-        lines.append(f"{last:x}{data:016x}")
+    for beat in beats:
+        flags = (int(beat.reset) << 2) | (int(beat.first) << 1) | int(beat.last)
+        lines.append(f"{flags:x}{beat.data:016x}")
     write_lines(path, lines)
 
 

@@ -158,15 +158,21 @@ def test_zero_grid_result():
 # ingress error counting
 
 def run_errors(beats):
-    ingress = model.Ingress()
-    for last, data in beats:
-        ingress.beat(last, data)
-    return ingress
+    return model.receive(beats)
 
 
 def period_packet(period):
     zeros = np.zeros((model.CHANNELS, model.POINTS), dtype=np.int64)
     return gen_cases.data_packet(period, zeros, zeros)
+
+
+def period_body():
+    zeros = np.zeros((model.CHANNELS, model.POINTS), dtype=np.int64)
+    return gen_cases.data_body(zeros, zeros)
+
+
+def one_period_config():
+    return model.Configuration([3] * 16, [(100, 200)] * 16, 77, 1)
 
 
 def test_restart_with_short_body_counts_twice():
@@ -191,8 +197,114 @@ def test_configuration_applies_at_next_period_zero():
     ingress = run_errors(beats)
     assert len(ingress.completed) == 0
     assert ingress.expected == 2
-    ingress.beat(*period_packet(0)[0])
+    header = period_packet(0)[0]
+    ingress.beat(header.first, header.last, header.data)
     assert ingress.active == config
+
+
+# packet framing
+
+def test_reset_discards_up_to_in_last_without_error():
+    tail = gen_cases.packet(gen_cases.data_header(0), [0] * 30, first=False)
+    ingress = run_errors(tail + period_packet(0))
+    assert ingress.errors == 0
+    assert ingress.expected == 1
+
+
+def test_reset_discarding_ends_at_in_first():
+    tail = [model.Beat(False, False, gen_cases.data_header(0))] * 12
+    ingress = run_errors(tail + gen_cases.config_packet(one_period_config()))
+    assert ingress.errors == 0
+    assert ingress.pending == one_period_config()
+
+
+def test_discarding_after_error_ends_at_in_first():
+    unknown = gen_cases.unended(0x5 << 60, [0] * 4)
+    long_body = gen_cases.unended(gen_cases.data_header(2), period_body() + [0] * 3)
+    ingress = run_errors(period_packet(0) + unknown + period_packet(1) + long_body + period_packet(0))
+    assert ingress.errors == 2
+    assert ingress.expected == 1
+    assert ingress.state == "header"
+
+
+def test_header_without_in_first_keeps_dataset_open():
+    stray = gen_cases.packet(gen_cases.data_header(1), period_body(), first=False)
+    ingress = run_errors(period_packet(0) + stray)
+    assert ingress.errors == 1
+    assert ingress.expected == 1
+    assert ingress.state == "header"
+    ingress = run_errors(period_packet(0) + stray + period_packet(1))
+    assert ingress.expected == 2
+
+
+def test_header_without_in_first_discards_to_in_last():
+    stray = gen_cases.unended(gen_cases.data_header(0), [0] * 3)
+    stray[0] = stray[0]._replace(first=False)
+    ingress = run_errors(period_packet(0) + stray)
+    assert ingress.errors == 1
+    assert ingress.state == "discard"
+    ingress.beat(False, True, 0)
+    assert ingress.state == "header"
+    assert ingress.errors == 1
+
+
+def test_single_beat_without_in_first():
+    ingress = run_errors(period_packet(0) + [model.Beat(False, True, gen_cases.data_header(1))] + period_packet(1))
+    assert ingress.errors == 1
+    assert ingress.expected == 2
+
+
+def test_in_first_cuts_data_body():
+    cut = gen_cases.unended(gen_cases.data_header(1), period_body()[:40])
+    ingress = run_errors(period_packet(0) + cut + period_packet(0))
+    assert ingress.errors == 1
+    assert ingress.expected == 1
+    assert ingress.state == "header"
+
+
+def test_in_first_cut_abandons_before_header_is_checked():
+    cut = gen_cases.unended(gen_cases.data_header(1), period_body()[:40])
+    ingress = run_errors(period_packet(0) + cut + period_packet(1)[:5])
+    assert ingress.errors == 2
+    assert ingress.expected == 0
+    assert ingress.state == "discard"
+
+
+def test_in_first_cuts_configuration_body():
+    body = gen_cases.config_body([3] * 16, [(100, 200)] * 16, 77, 1)
+    cut = gen_cases.unended(gen_cases.config_header(), body[:10])
+    ingress = run_errors(period_packet(0) + cut + period_packet(1))
+    assert ingress.errors == 1
+    assert ingress.pending == model.Configuration()
+    assert ingress.expected == 2
+
+
+def test_three_errors_on_one_beat():
+    cut = gen_cases.unended(gen_cases.config_header(), [0] * 4)
+    ingress = run_errors(period_packet(0) + cut + gen_cases.packet(gen_cases.data_header(0), []))
+    assert ingress.errors == 3
+    assert ingress.state == "header"
+
+
+def test_reset_restarts_sequence_and_drops_packet_tail():
+    config = model.Configuration([5 * c for c in range(16)], [(32767, 0)] * 16, 0, 1)
+    rng = np.random.default_rng(11)
+    points = rng.integers(-3000, 3000, (model.CHANNELS, model.POINTS))
+    period = gen_cases.data_packet(0, points, points)
+    dataset = gen_cases.config_packet(config) + period
+    beats = dataset + period[:7] + gen_cases.after_reset(period[7:]) + dataset
+    words = model.run(beats)
+    assert len(words) == 8
+    assert words[0] == words[4]
+    assert words[0] >> 8 & 0xFFFF == 0
+
+
+def test_beat_flags_round_trip(tmp_path):
+    beats = [model.Beat(1, 0, 0x2 << 60), model.Beat(0, 1, 5), model.Beat(1, 1, 7, 1), model.Beat(0, 0, 0xFFFFFFFFFFFFFFFF, 1)]
+    path = str(tmp_path / "flags.in.hex")
+    model.write_beats(path, beats)
+    assert open(path).read().splitlines()[1:] == ["22000000000000000", "10000000000000005", "70000000000000007", "4ffffffffffffffff"]
+    assert model.read_beats(path) == beats
 
 
 # bank schedule
@@ -253,7 +365,7 @@ def test_case_file_format():
         if name.endswith(".in.hex"):
             lines = open(path).read().splitlines()
             assert int(lines[0], 16) == len(lines) - 1
-            assert all(len(line) == 17 and line[0] in "01" for line in lines[1:])
+            assert all(len(line) == 17 and line[0] in "01234567" for line in lines[1:])
         elif name.endswith(".out.hex"):
             lines = open(path).read().splitlines()
             assert int(lines[0], 16) == len(lines) - 1

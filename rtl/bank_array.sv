@@ -24,9 +24,9 @@ module bank_array
   output logic [8*64-1:0]            bank_data
 );
 
-  logic        men [8];
-  logic        wen [8];
-  logic        ren [8];
+  logic [7:0]  men;
+  logic [7:0]  wen;
+  logic [7:0]  ren;
   logic [8:0]  addr [8];
   logic [63:0] write_data [8];
   logic [63:0] dout [8];
@@ -106,8 +106,19 @@ module bank_array
       read_data <= dout[b];
     end
 
-    // test mode shows the last write data in place of the macro
-    assign bank_data[b*64 +: 64] = test_mode ? write_data[b] : read_data;
+    // test mode shows the last write data in place of the macro. the select is
+    // a scan flop, so capture can also pass the read-data register through
+    logic bypass_select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bypass_select <= 1'b0;
+      end else begin
+        bypass_select <= test_mode;
+      end
+    end
+
+    assign bank_data[b*64 +: 64] = (test_mode && bypass_select) ? write_data[b] : read_data;
 
     // never two accesses to one bank in one cycle
     logic [LANES+3:0] requests;

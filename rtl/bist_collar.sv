@@ -54,7 +54,8 @@ module bist_collar
     end
   end
 
-  // compare in the cycle after the macro samples a read
+  // compare in the cycle after the macro samples a read. odd bits carry the
+  // inverted background, so a short between neighbouring bits reads wrong
   always_ff @(posedge clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       read_sampled <= 1'b0;
@@ -68,7 +69,7 @@ module bist_collar
       // run that never reached the port cannot pass, and the unknown output of
       // the disabled macro never reaches the scan chains in test mode
       for (int g = 0; g < GROUPS; g++) begin
-        mismatch[g] <= !compare_allow || (|(dout[8*g +: 8] ^ {8{expected}}));
+        mismatch[g] <= !compare_allow || (|(dout[8*g +: 8] ^ {4{!expected, expected}}));
       end
       compare <= read_sampled;
     end

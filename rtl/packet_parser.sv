@@ -2,6 +2,7 @@ module packet_parser (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
+  input  logic        in_first,
   input  logic        in_last,
   input  logic [63:0] in_data,
   output logic        in_ready,
@@ -45,6 +46,9 @@ module packet_parser (
   logic [5:0] packet_period_next;
   logic [7:0] errors;
   logic [1:0] error_increment;
+  logic       cut_error;
+  logic       restart_error;
+  logic       packet_error;
   logic       fill_half;
   logic       ready;
   logic       complete;
@@ -66,61 +70,81 @@ module packet_parser (
   assign in_ready = ready && !half_full[fill_half];
   assign beat_accept = in_valid && in_ready;
 
+  // a beat with in_first is a header wherever it falls, and a body it cuts short
+  // has already abandoned its dataset, so the header sees expected period 0
+  logic       body_cut;
+  logic [5:0] header_expected;
+
+  assign body_cut = in_first && ((state == DATA_BODY) || (state == CONFIG_BODY));
+  assign header_expected = (state == DATA_BODY) ? 6'd0 : expected;
+
   // packet state
   always_comb begin
     state_next         = state;
     body_count_next    = body_count;
     expected_next      = expected;
     packet_period_next = packet_period;
-    error_increment    = 2'd0;
+    cut_error          = 1'b0;
+    restart_error      = 1'b0;
+    packet_error       = 1'b0;
     complete           = 1'b0;
     active_load        = 1'b0;
     pending_load       = 1'b0;
 
-    if (beat_accept) begin
-      case (state)
-        WAIT_HEADER: begin
-          body_count_next = '0;
-          if (packet_type == TYPE_DATA) begin
-            if (header_period == 6'd0) begin
-              // period 0 always opens a dataset and drops a partial one
-              active_load        = 1'b1;
-              expected_next      = '0;
-              packet_period_next = '0;
-              if (expected != 6'd0) begin
-                error_increment = error_increment + 2'd1;
-              end
-              if (in_last) begin
-                error_increment = error_increment + 2'd1;
-              end else begin
-                state_next = DATA_BODY;
-              end
-            end else if (header_period == expected) begin
-              packet_period_next = header_period;
-              if (in_last) begin
-                error_increment = 2'd1;
-                expected_next   = '0;
-              end else begin
-                state_next = DATA_BODY;
-              end
-            end else begin
-              error_increment = 2'd1;
-              expected_next   = '0;
-              if (!in_last) begin
-                state_next = DISCARD;
-              end
-            end
-          end else if (packet_type == TYPE_CONFIG) begin
-            if (in_last) begin
-              error_increment = 2'd1;
-            end else begin
-              state_next = CONFIG_BODY;
-            end
+    if (beat_accept && in_first) begin
+      state_next      = WAIT_HEADER;
+      body_count_next = '0;
+      cut_error       = body_cut;
+      if (state == DATA_BODY) begin
+        expected_next = '0;
+      end
+
+      if (packet_type == TYPE_DATA) begin
+        if (header_period == 6'd0) begin
+          // period 0 always opens a dataset and drops a partial one
+          active_load        = 1'b1;
+          expected_next      = '0;
+          packet_period_next = '0;
+          restart_error      = (header_expected != 6'd0);
+          if (in_last) begin
+            packet_error = 1'b1;
           end else begin
-            error_increment = 2'd1;
-            if (!in_last) begin
-              state_next = DISCARD;
-            end
+            state_next = DATA_BODY;
+          end
+        end else if (header_period == header_expected) begin
+          packet_period_next = header_period;
+          if (in_last) begin
+            packet_error  = 1'b1;
+            expected_next = '0;
+          end else begin
+            state_next = DATA_BODY;
+          end
+        end else begin
+          packet_error  = 1'b1;
+          expected_next = '0;
+          if (!in_last) begin
+            state_next = DISCARD;
+          end
+        end
+      end else if (packet_type == TYPE_CONFIG) begin
+        if (in_last) begin
+          packet_error = 1'b1;
+        end else begin
+          state_next = CONFIG_BODY;
+        end
+      end else begin
+        packet_error = 1'b1;
+        if (!in_last) begin
+          state_next = DISCARD;
+        end
+      end
+    end else if (beat_accept) begin
+      case (state)
+        // a header is due, so the beat counts like an unknown packet and the dataset stays open
+        WAIT_HEADER: begin
+          packet_error = 1'b1;
+          if (!in_last) begin
+            state_next = DISCARD;
           end
         end
 
@@ -129,8 +153,8 @@ module packet_parser (
           if (in_last) begin
             state_next = WAIT_HEADER;
             if (body_count != DATA_LAST_BEAT) begin
-              error_increment = 2'd1;
-              expected_next   = '0;
+              packet_error  = 1'b1;
+              expected_next = '0;
             end else if (final_period) begin
               complete      = 1'b1;
               expected_next = '0;
@@ -138,9 +162,9 @@ module packet_parser (
               expected_next = expected + 6'd1;
             end
           end else if (body_count == DATA_LAST_BEAT) begin
-            error_increment = 2'd1;
-            expected_next   = '0;
-            state_next      = DISCARD;
+            packet_error  = 1'b1;
+            expected_next = '0;
+            state_next    = DISCARD;
           end
         end
 
@@ -151,11 +175,11 @@ module packet_parser (
             if ((body_count == CONFIG_LAST_BEAT) && config_period_valid) begin
               pending_load = 1'b1;
             end else begin
-              error_increment = 2'd1;
+              packet_error = 1'b1;
             end
           end else if (body_count == CONFIG_LAST_BEAT) begin
-            error_increment = 2'd1;
-            state_next      = DISCARD;
+            packet_error = 1'b1;
+            state_next   = DISCARD;
           end
         end
 
@@ -168,14 +192,20 @@ module packet_parser (
     end
   end
 
-  // error count, saturating, restarted by every completed dataset
+  assign error_increment = {1'b0, cut_error} + {1'b0, restart_error} + {1'b0, packet_error};
+
+  // error count, saturating, restarted by every completed dataset. the increment
+  // of a beat is registered and added a cycle later, to keep the adder off the
+  // input paths. a completing beat never counts an error, so nothing is lost.
+  logic [1:0] increment_held;
+  logic       complete_held;
   logic [8:0] error_sum;
   logic [7:0] errors_next;
 
-  assign error_sum = {1'b0, errors} + {7'd0, error_increment};
+  assign error_sum = {1'b0, errors} + {7'd0, increment_held};
 
   always_comb begin
-    if (complete) begin
+    if (complete_held) begin
       errors_next = '0;
     end else if (error_sum[8]) begin
       errors_next = 8'd255;
@@ -185,26 +215,34 @@ module packet_parser (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    // reset can fall in mid-packet while the source holds its next beat, so the
+    // ingress starts by discarding up to the next in_last or in_first
     if (!rst_n) begin
-      state         <= WAIT_HEADER;
-      body_count    <= '0;
-      expected      <= '0;
-      packet_period <= '0;
-      errors        <= '0;
-      fill_half     <= 1'b0;
-      ready         <= 1'b0;
-      ds_half       <= 1'b0;
-      ds_errors     <= '0;
+      state          <= DISCARD;
+      body_count     <= '0;
+      expected       <= '0;
+      packet_period  <= '0;
+      increment_held <= '0;
+      complete_held  <= 1'b0;
+      errors         <= '0;
+      fill_half      <= 1'b0;
+      ready          <= 1'b0;
+      ds_half        <= 1'b0;
+      ds_errors      <= '0;
     end else begin
-      state         <= state_next;
-      body_count    <= body_count_next;
-      expected      <= expected_next;
-      packet_period <= packet_period_next;
-      errors        <= errors_next;
-      ready         <= 1'b1;
+      state          <= state_next;
+      body_count     <= body_count_next;
+      expected       <= expected_next;
+      packet_period  <= packet_period_next;
+      increment_held <= error_increment;
+      complete_held  <= complete;
+      errors         <= errors_next;
+      ready          <= 1'b1;
       if (complete) begin
         fill_half <= !fill_half;
         ds_half   <= fill_half;
+      end
+      if (complete_held) begin
         ds_errors <= errors;
       end
     end
@@ -212,11 +250,11 @@ module packet_parser (
 
   // strobes and tags for the datapath
   for (genvar beat = 0; beat < 10; beat++) begin : g_stage_enable
-    assign stage_enable[beat] = beat_accept && (state == CONFIG_BODY) && (body_count == 8'(beat));
+    assign stage_enable[beat] = beat_accept && !in_first && (state == CONFIG_BODY) && (body_count == 8'(beat));
   end
 
   assign snapshot_load = complete;
-  assign point_valid = beat_accept && (state == DATA_BODY);
+  assign point_valid = beat_accept && !in_first && (state == DATA_BODY);
   assign point_first = (body_count[3:0] == 4'd0);
   assign point_last = (body_count[3:0] == 4'd15);
   assign point_complete = complete;

@@ -8,6 +8,7 @@ module pandeirox_mbd
   input  logic        rst_n,
 
   input  logic        in_valid,
+  input  logic        in_first,
   input  logic        in_last,
   input  logic [63:0] in_data,
   output logic        in_ready,
@@ -102,6 +103,7 @@ module pandeirox_mbd
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
+    .in_first       (in_first),
     .in_last        (in_last),
     .in_data        (in_data),
     .in_ready       (in_ready),

@@ -1,6 +1,7 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic clear,
   input  logic bypass,
   output logic rst_sync_n
 );
@@ -10,6 +11,9 @@ module reset_sync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else if (clear) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin

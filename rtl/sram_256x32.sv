@@ -23,6 +23,19 @@ module sram_256x32
   logic       macro_bist_men;
 
   assign macro_men = men & macro_ctl[MACRO_FUNC_ALLOW];
+
+  // observation of the functional pins
+  // the macro is disabled in test mode and nothing else reads these nets, so a
+  // scan flop captures their parity to make their faults visible on the chains
+  (* keep *) logic pin_parity;
+
+  always_ff @(posedge clk or negedge bist_rst_n) begin
+    if (!bist_rst_n) begin
+      pin_parity <= 1'b0;
+    end else begin
+      pin_parity <= ^{men, wen, ren, addr, din};
+    end
+  end
   assign macro_bist_men = bist_men & macro_ctl[MACRO_BIST_ALLOW];
 
   bist_collar #(
@@ -58,7 +71,7 @@ module sram_256x32
     .A_BIST_WEN (bist_wen),
     .A_BIST_REN (bist_ren),
     .A_BIST_ADDR(bist_addr),
-    .A_BIST_DIN ({32{bist_data}}),
+    .A_BIST_DIN ({16{!bist_data, bist_data}}),
     .A_BIST_BM  ({32{1'b1}})
   );
 

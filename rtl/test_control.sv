@@ -30,6 +30,7 @@ module test_control
   logic        bist_port_next;
   logic        func_allow;
   logic        bist_allow;
+  logic        core_hold;
 
   // mode bits from tck
   synchronizer u_test_mode_sync (
@@ -47,9 +48,16 @@ module test_control
   );
 
   // core reset
+  // the core is held in reset while either mode bit is set and released two
+  // cycles after both clear, so scan or bist leaves no datapath state behind.
+  // these stages are never scanned. the functional port returns two cycles
+  // after the release, long before the first store write of a new packet.
+  assign core_hold = test_mode | bist_mode;
+
   reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (core_hold),
     .bypass    (test_mode),
     .rst_sync_n(core_rst_n)
   );
@@ -65,6 +73,7 @@ module test_control
   reset_sync u_bist_reset_sync (
     .clk       (clk),
     .rst_n     (bist_reset_request_n),
+    .clear     (1'b0),
     .bypass    (test_mode),
     .rst_sync_n(bist_rst_n)
   );
@@ -77,6 +86,7 @@ module test_control
   reset_sync u_enable_reset_sync (
     .clk       (clk),
     .rst_n     (enable_reset_request_n),
+    .clear     (1'b0),
     .bypass    (test_mode),
     .rst_sync_n(enable_rst_n)
   );

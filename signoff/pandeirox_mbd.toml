@@ -3,10 +3,15 @@ design = "design.json"
 # a flat block of 108,000 cells outlasts the default tool time-outs
 patience = 3
 
+# build folders, moved with -D for a trial layout
+[vars]
+synth_dir = "build/synth"
+pnr_dir = "build/pnr"
+
 [files]
-synth = "build/synth/pandeirox_mbd.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+synth = "$synth_dir/pandeirox_mbd.v"
+def = "$pnr_dir/final.def"
+gds = "$pnr_dir/final.gds"
 
 # modes, selected in the constraints by SIGNOFF_MODE
 [[mode]]

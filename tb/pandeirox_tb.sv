@@ -22,6 +22,7 @@ module pandeirox_tb;
   logic        clk;
   logic        rst_n;
   logic        in_valid;
+  logic        in_first;
   logic        in_last;
   logic [63:0] in_data;
   logic        in_ready;
@@ -42,6 +43,7 @@ module pandeirox_tb;
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (in_valid),
+    .in_first (in_first),
     .in_last  (in_last),
     .in_data  (in_data),
     .in_ready (in_ready),
@@ -100,7 +102,7 @@ module pandeirox_tb;
   // test cases
   class test_case;
     string       name;
-    logic [64:0] beats[$];
+    logic [66:0] beats[$];
     logic [31:0] words[$];
     int          ends[$];
   endclass
@@ -119,11 +121,12 @@ module pandeirox_tb;
     int         active_count;
   } tracker_t;
 
+  // after reset the ingress discards up to in_last or in_first
   function automatic tracker_t tracker_reset();
     tracker_t t;
-    t.in_packet = 0;
+    t.in_packet = 1;
     t.take = 0;
-    t.discard = 0;
+    t.discard = 1;
     t.kind = 0;
     t.body = 0;
     t.expected = 0;
@@ -133,8 +136,25 @@ module pandeirox_tb;
   endfunction
 
   // returns 1 on the beat that completes a dataset, 2 on the header of a period 0
-  function automatic int track_beat(inout tracker_t t, input logic last, input logic [63:0] data);
+  function automatic int track_beat(inout tracker_t t, input logic first, input logic last, input logic [63:0] data);
     int outcome = 0;
+
+    // in_first cuts a packet short, and a short period body abandons its dataset
+    if (first && t.in_packet) begin
+      if (t.kind == 4'h1 && t.take && !t.discard) begin
+        t.expected = 0;
+      end
+      t.in_packet = 0;
+    end
+
+    // a header due without in_first is discarded like an unknown type
+    if (!t.in_packet && !first) begin
+      t.kind = 4'h0;
+      t.take = 0;
+      t.discard = 1;
+      t.in_packet = !last;
+      return outcome;
+    end
 
     if (!t.in_packet) begin
       t.kind = data[63:60];
@@ -196,7 +216,7 @@ module pandeirox_tb;
     int fd;
     int code;
     int count;
-    logic [64:0] beat;
+    logic [66:0] beat;
     logic [31:0] word;
     tracker_t t;
 
@@ -237,7 +257,10 @@ module pandeirox_tb;
     // the bench and the case must agree on which beats complete a dataset
     t = tracker_reset();
     foreach (tc.beats[i]) begin
-      if (track_beat(t, tc.beats[i][64], tc.beats[i][63:0]) == 1) begin
+      if (tc.beats[i][66]) begin
+        t = tracker_reset();
+      end
+      if (track_beat(t, tc.beats[i][65], tc.beats[i][64], tc.beats[i][63:0]) == 1) begin
         tc.ends.push_back(i);
       end
     end
@@ -249,11 +272,12 @@ module pandeirox_tb;
   endfunction
 
   // stream state
-  logic [64:0] drive_queue[$];
+  logic [66:0] drive_queue[$];
   logic [31:0] expect_words[$];
   int          gap_percent = 0;
   int          stall_percent = 0;
   bit          out_hold = 0;
+  bit          hold_in_reset = 0;
   int          gap_left = 0;
   bit          in_taken = 0;
   bit          in_armed = 0;
@@ -266,7 +290,6 @@ module pandeirox_tb;
   int          datasets_done = 0;
   int          results_taken = 0;
   int          word_index = 0;
-  bit          result_exact = 1;
   longint      dataset_first[$];
   longint      dataset_end[$];
   realtime     dataset_end_ns[$];
@@ -277,10 +300,6 @@ module pandeirox_tb;
   longint      stall_cycles = 0;
   int          exact_results = 0;
 
-  // windows in which the macros were taken from the datapath
-  longint      window_start[$];
-  longint      window_end[$];
-
   // mode as last written through the tap
   logic [1:0]  mode_value = MODE_FUNC;
   longint      mode_changed = 0;
@@ -289,6 +308,7 @@ module pandeirox_tb;
     drive_queue.delete();
     expect_words.delete();
     in_valid = 0;
+    in_first = 0;
     in_last = 0;
     in_data = '0;
     in_taken = 0;
@@ -305,15 +325,6 @@ module pandeirox_tb;
     dataset_end_ns.delete();
     dataset_grid_free.delete();
     result_end.delete();
-  endfunction
-
-  function automatic bit disturbed(int index);
-    foreach (window_start[i]) begin
-      if (window_start[i] <= cycle && window_end[i] + 8 >= dataset_first[index]) begin
-        return 1;
-      end
-    end
-    return 0;
   endfunction
 
   // clocks
@@ -346,7 +357,7 @@ module pandeirox_tb;
     if (in_armed) begin
       int outcome;
       in_taken = 1;
-      outcome = track_beat(tracker, in_last, in_data);
+      outcome = track_beat(tracker, in_first, in_last, in_data);
       if (outcome == 2) begin
         current_first = cycle;
       end
@@ -379,25 +390,22 @@ module pandeirox_tb;
         if (results_taken >= datasets_done) begin
           fail($sformatf("out_data: result %0d offered with only %0d datasets complete", results_taken, datasets_done));
         end
-        result_exact = !disturbed(results_taken);
-        if (!result_exact) begin
-          $display("[%0t] result %0d overlaps a mode change, header checked only", $realtime, results_taken);
-        end
         expected[23:16] = results_taken[7:0];
       end
-      if (result_exact && out_data !== expected) begin
+      if (out_data !== expected) begin
         fail($sformatf("out_data: result %0d word %0d, expected 0x%08h, seen 0x%08h", results_taken, word_index, expected, out_data));
       end
       word_index++;
       if (word_index == 4) begin
         word_index = 0;
-        exact_results += result_exact;
+        exact_results++;
         result_end.push_back(cycle);
         results_taken++;
       end
     end
     in_armed = 0;
     out_armed = 0;
+    mode_reset_step();
   end
 
   // stimulus and port checks, half a cycle away from the sampling edge
@@ -427,9 +435,10 @@ module pandeirox_tb;
         fail("in_ready high while both store halves hold a complete dataset");
       end
     end
+    check_mode_reset();
 
-    // ingress driver
-    if (!rst_n) begin
+    // ingress driver, which keeps offering its beat through rst_n while hold_in_reset is set
+    if (!rst_n && !hold_in_reset) begin
       in_valid = 0;
       in_taken = 0;
     end else if (!in_valid || in_taken) begin
@@ -441,9 +450,10 @@ module pandeirox_tb;
         end else if (gap_percent > 0 && random_below(100) < gap_percent) begin
           gap_left = random_range(0, 5);
         end else begin
-          logic [64:0] beat;
+          logic [66:0] beat;
           beat = drive_queue.pop_front();
           in_valid = 1;
+          in_first = beat[65];
           in_last = beat[64];
           in_data = beat[63:0];
         end
@@ -455,7 +465,7 @@ module pandeirox_tb;
     in_armed = rst_n && in_valid && in_ready;
 
     // egress: a word offered and not taken must stay
-    if (out_waiting && rst_n) begin
+    if (out_waiting && rst_n && ports_live()) begin
       if (out_valid !== 1'b1 || {out_last, out_data} !== out_held) begin
         fail($sformatf("out_valid dropped or out_data changed before out_ready: held 0x%09h, seen valid %b 0x%09h", out_held, out_valid, {out_last, out_data}));
       end
@@ -590,6 +600,7 @@ module pandeirox_tb;
     tms = 1;
     tdi = 0;
     in_valid = 0;
+    in_first = 0;
     in_last = 0;
     in_data = '0;
     out_ready = 0;
@@ -879,15 +890,6 @@ module pandeirox_tb;
     end
   endtask
 
-  task automatic open_window();
-    window_start.push_back(cycle);
-    window_end.push_back(64'h7FFF_FFFF_FFFF_FFFF);
-  endtask
-
-  task automatic close_window();
-    window_end[window_end.size() - 1] = cycle;
-  endtask
-
   task automatic finish_run();
     wait_cycles(300);
     if (expect_words.size() != 0) begin
@@ -1053,9 +1055,7 @@ module pandeirox_tb;
     // test-logic-reset from tms alone
     write_mode(MODE_BIST);
     tap_ir(4'b1111);
-    tap_reset();
-    mode_value = MODE_FUNC;
-    mode_changed = cycle;
+    tap_reset_tracked();
     check_idcode("after five tms ones");
     check_mode(MODE_FUNC, "after five tms ones");
 
@@ -1077,23 +1077,29 @@ module pandeirox_tb;
   // mode changes in mid-traffic and in mid-BIST
   task automatic test_modes();
     int exact_before;
+    int resets_before;
 
-    watchdog_cycles = case_cycles("config_change") + case_cycles("queue") + 30000;
+    watchdog_cycles = 2 * case_cycles("config_change") + case_cycles("queue") + 3 * (case_cycles("config_copy") + 30000);
     power_up();
 
-    // bist mode for a while during the first two datasets; the third must stay exact
+    // bist mode during the first two datasets resets the core, so nothing in
+    // flight comes out and a replay of the case is exact from sequence 0
     play("config_change");
     wait_cycles(random_range(600, 6500));
     note("mode to bist in mid-traffic");
+    resets_before = core_resets_seen();
     write_mode(MODE_BIST);
-    open_window();
     wait_cycles(random_range(50, 600));
     write_mode(MODE_FUNC);
-    close_window();
     note("mode back to func");
-    wait_idle(case_cycles("config_change"), "config_change across a mode change");
-    if (exact_results == 0) begin
-      fail("no result after the mode change was checked in full");
+    wait_cycles(8);
+    if (core_resets_seen() != resets_before + 1) begin
+      fail("bist mode in mid-traffic did not reset the core");
+    end
+    play("config_change");
+    wait_idle(case_cycles("config_change"), "config_change after a mode change");
+    if (results_taken != 3) begin
+      fail($sformatf("config_change after a mode change: %0d results, 3 expected", results_taken));
     end
 
     // bist_mode falls, then test_mode rises, in mid-run
@@ -1112,6 +1118,9 @@ module pandeirox_tb;
     if (exact_results != exact_before + 1) begin
       fail("the dataset after the aborted runs was not checked in full");
     end
+
+    // searches interrupted in their fifth pass
+    mode_exit_runs();
     finish_run();
   endtask
 
@@ -1252,6 +1261,9 @@ module pandeirox_tb;
     finish_run();
   endtask
 
+  `include "ingress_tests.svh"
+  `include "review_tests.svh"
+
   initial begin
     real period;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1268,7 +1280,7 @@ module pandeirox_tb;
 
     case (test_name)
       "workload":      test_workload();
-      "config_change": test_case_run("config_change");
+      "config_change": test_config_cases();
       "malformed":     test_case_run("malformed", "error_saturation");
       "edges":         test_case_run("edges", "full_scale");
       "stress": begin
@@ -1283,7 +1295,8 @@ module pandeirox_tb;
       "modes":         test_modes();
       "resets":        test_resets();
       "sweep":         test_sweep();
-      default:         fail({"unknown test ", test_name});
+      "reset_in_packet": test_reset_in_packet();
+      default:         run_review_test(test_name);
     endcase
   end
 

@@ -18,6 +18,7 @@ module power_up_tb;
   logic        clk = 1'b0;
   logic        rst_n;
   logic        in_valid;
+  logic        in_first;
   logic        in_last;
   logic [63:0] in_data;
   logic        in_ready;
@@ -40,6 +41,7 @@ module power_up_tb;
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (in_valid),
+    .in_first (in_first),
     .in_last  (in_last),
     .in_data  (in_data),
     .in_ready (in_ready),
@@ -152,6 +154,7 @@ module power_up_tb;
     tms = 1'b1;
     tdi = 1'b0;
     in_valid = 1'b0;
+    in_first = 1'b0;
     in_last = 1'b0;
     in_data = '0;
     out_ready = 1'b1;

@@ -18,6 +18,7 @@ module scan_shift_tb;
   logic        clk = 1'b0;
   logic        rst_n;
   logic        in_valid;
+  logic        in_first;
   logic        in_last;
   logic [63:0] in_data;
   logic        in_ready;
@@ -38,6 +39,7 @@ module scan_shift_tb;
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (in_valid),
+    .in_first (in_first),
     .in_last  (in_last),
     .in_data  (in_data),
     .in_ready (in_ready),
@@ -174,6 +176,7 @@ module scan_shift_tb;
     tms = 1'b1;
     tdi = 1'b0;
     in_valid = 1'b0;
+    in_first = 1'b0;
     in_last = 1'b0;
     in_data = '0;
     out_ready = 1'b1;
