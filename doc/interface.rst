@@ -304,7 +304,10 @@ Resets
 
 In ``test_mode`` the core sees ``rst_n`` directly and the streams carry no
 meaning, so the source must hold ``in_valid`` low, and the sink ``out_ready``
-low, until the fifth ``clk`` edge after ``test_mode`` is cleared.
+low, until the fifth ``clk`` edge after ``test_mode`` is cleared. Scan shifting
+loads the BIST controller, the collars' fail bits and the ``clk`` ends of the
+start and done toggles, so ``trst_n`` must be asserted after a scan session
+before BIST is run or its status is read.
 Test-Logic-Reset clears the mode register on the ``tck`` edge after the
 controller enters it, which from Run-Test/Idle is the fourth clock with ``tms``
 high.

@@ -198,8 +198,21 @@
     if (exit_kind == "test") begin
       out_hold = 1;
       write_mode(MODE_TEST);
+
+      // in test mode the core takes rst_n past its synchronizer, so it is held
+      // only while rst_n is low and runs again from the next edge
+      wait_cycles(4);
+      pulse_rst();
+      wait_cycles(3);
+      if (in_ready !== 1'b1) begin
+        fail("test mode: in_ready low three cycles after rst_n, which the core takes directly");
+      end
       random_test_clocks(10000);
       write_mode(MODE_FUNC);
+      // shifting loads the bist controller, the collars and the clk ends of
+      // the toggles on a netlist with chains, so trst_n follows every scan
+      wait_cycles(8);
+      pulse_trst();
     end else begin
       write_mode(MODE_BIST);
       bist_start();
