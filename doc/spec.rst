@@ -367,8 +367,13 @@ Test
 ----
 
 Every ``clk`` register is a scan flop except the two-stage synchronizers of
-the mode bits, which hold the test mode during scan, and the core reset
-synchronizer. The TAP and its registers
+the mode bits, which hold the test mode during scan, the core reset
+synchronizer, a local copy of ``test_mode`` beside each bank and each store
+half, and the port control register beside each macro. The last two are
+registered copies, one cycle behind, of the synchronized ``test_mode`` and of
+the enable sequencer's outputs. They keep the paths from test control at the
+west end to the far macros within one cycle in the ``tap`` mode, and hold
+their value through shift, so shifting can never enable a macro. The TAP and its registers
 are in ``tck`` and stay off the chains for the same reason, and no chain ends
 on the first stage of a synchronizer. Sixteen chains of equal length (within
 2%) are stitched by placement after global placement. A lockup latch

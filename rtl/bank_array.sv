@@ -82,6 +82,14 @@ module bank_array
 
     assign write_data[b] = write_register;
 
+    // local copy of test_mode, kept off the chains like its synchronizer,
+    // because the synchronized bit is far away at the west end
+    logic local_test_mode;
+
+    always_ff @(posedge clk) begin
+      local_test_mode <= test_mode;
+    end
+
     // read-data register, held in test mode
     logic        read_pending;
     logic        read_clk;
@@ -97,7 +105,7 @@ module bank_array
 
     clock_gate u_read_gate (
       .clk        (clk),
-      .enable     (read_pending && !test_mode),
+      .enable     (read_pending && !local_test_mode),
       .test_enable(scan_en),
       .gated_clk  (read_clk)
     );
@@ -114,11 +122,11 @@ module bank_array
       if (!rst_n) begin
         bypass_select <= 1'b0;
       end else begin
-        bypass_select <= test_mode;
+        bypass_select <= local_test_mode;
       end
     end
 
-    assign bank_data[b*64 +: 64] = (test_mode && bypass_select) ? write_data[b] : read_data;
+    assign bank_data[b*64 +: 64] = (local_test_mode && bypass_select) ? write_data[b] : read_data;
 
     // never two accesses to one bank in one cycle
     logic [LANES+3:0] requests;

@@ -242,10 +242,16 @@ module spectrum_store
   for (genvar h = 0; h < 2; h++) begin : g_read
     logic         read_clk;
     logic [127:0] data;
+    logic         local_test_mode;
+
+    // local copy of test_mode, kept off the chains like its synchronizer
+    always_ff @(posedge clk) begin
+      local_test_mode <= test_mode;
+    end
 
     clock_gate u_read_gate (
       .clk        (clk),
-      .enable     (read_capture[h] && !test_mode),
+      .enable     (read_capture[h] && !local_test_mode),
       .test_enable(scan_en),
       .gated_clk  (read_clk)
     );

@@ -22,7 +22,19 @@ module sram_256x32
   logic       macro_men;
   logic       macro_bist_men;
 
-  assign macro_men = men & macro_ctl[MACRO_FUNC_ALLOW];
+  // port control beside the macro
+  // the sequencer's outputs are registered once here, in flops kept off the
+  // chains, so the 4 mm path from test control gets a cycle of its own and
+  // shifting can never enable the macro. no reset, because a reset here would
+  // switch the port without the sequencer's quiet cycles.
+  logic [MACRO_CTL_WIDTH-1:0] port_control;
+
+  always_ff @(posedge clk) begin
+    port_control <= macro_ctl;
+  end
+
+  assign macro_men = men & port_control[MACRO_FUNC_ALLOW];
+  assign macro_bist_men = bist_men & port_control[MACRO_BIST_ALLOW];
 
   // observation of the functional pins
   // the macro is disabled in test mode and nothing else reads these nets, so a
@@ -36,7 +48,6 @@ module sram_256x32
       pin_parity <= ^{men, wen, ren, addr, din};
     end
   end
-  assign macro_bist_men = bist_men & macro_ctl[MACRO_BIST_ALLOW];
 
   bist_collar #(
     .ADDR_BITS(8),
@@ -51,7 +62,7 @@ module sram_256x32
     .bist_addr (bist_addr),
     .bist_data (bist_data),
     .dout         (dout),
-    .compare_allow(macro_ctl[MACRO_BIST_ALLOW]),
+    .compare_allow(port_control[MACRO_BIST_ALLOW]),
     .fail         (bist_fail)
   );
 
@@ -66,7 +77,7 @@ module sram_256x32
     .A_DOUT     (dout),
     .A_BM       ({32{1'b1}}),
     .A_BIST_CLK (clk),
-    .A_BIST_EN  (macro_ctl[MACRO_BIST_EN]),
+    .A_BIST_EN  (port_control[MACRO_BIST_EN]),
     .A_BIST_MEN (macro_bist_men),
     .A_BIST_WEN (bist_wen),
     .A_BIST_REN (bist_ren),
@@ -77,7 +88,7 @@ module sram_256x32
 
   // the macro allows no access in the cycle before or after a port switch
   property port_switch_quiet;
-    @(posedge clk) disable iff (!bist_rst_n) $changed(macro_ctl[MACRO_BIST_EN]) |-> !macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men);
+    @(posedge clk) disable iff (!bist_rst_n) $changed(port_control[MACRO_BIST_EN]) |-> !macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men);
   endproperty
 
   assert property (port_switch_quiet)
