@@ -286,6 +286,18 @@
                        `PROBE_PINS(`PROBE_BANK(7)), `PROBE_PINS(`PROBE_BANK(6)), `PROBE_PINS(`PROBE_BANK(5)), `PROBE_PINS(`PROBE_BANK(4)),
                        `PROBE_PINS(`PROBE_BANK(3)), `PROBE_PINS(`PROBE_BANK(2)), `PROBE_PINS(`PROBE_BANK(1)), `PROBE_PINS(`PROBE_BANK(0))};
 
+  // enables at the macro pins, which test mode must hold low whatever the requests
+  logic [31:0] probe_macro_enable;
+
+  assign probe_macro_enable = {`PROBE_STORE(7).u_macro.A_MEN, `PROBE_STORE(6).u_macro.A_MEN, `PROBE_STORE(5).u_macro.A_MEN, `PROBE_STORE(4).u_macro.A_MEN,
+                               `PROBE_STORE(3).u_macro.A_MEN, `PROBE_STORE(2).u_macro.A_MEN, `PROBE_STORE(1).u_macro.A_MEN, `PROBE_STORE(0).u_macro.A_MEN,
+                               `PROBE_BANK(7).u_macro.A_MEN, `PROBE_BANK(6).u_macro.A_MEN, `PROBE_BANK(5).u_macro.A_MEN, `PROBE_BANK(4).u_macro.A_MEN,
+                               `PROBE_BANK(3).u_macro.A_MEN, `PROBE_BANK(2).u_macro.A_MEN, `PROBE_BANK(1).u_macro.A_MEN, `PROBE_BANK(0).u_macro.A_MEN,
+                               `PROBE_STORE(7).u_macro.A_BIST_MEN, `PROBE_STORE(6).u_macro.A_BIST_MEN, `PROBE_STORE(5).u_macro.A_BIST_MEN, `PROBE_STORE(4).u_macro.A_BIST_MEN,
+                               `PROBE_STORE(3).u_macro.A_BIST_MEN, `PROBE_STORE(2).u_macro.A_BIST_MEN, `PROBE_STORE(1).u_macro.A_BIST_MEN, `PROBE_STORE(0).u_macro.A_BIST_MEN,
+                               `PROBE_BANK(7).u_macro.A_BIST_MEN, `PROBE_BANK(6).u_macro.A_BIST_MEN, `PROBE_BANK(5).u_macro.A_BIST_MEN, `PROBE_BANK(4).u_macro.A_BIST_MEN,
+                               `PROBE_BANK(3).u_macro.A_BIST_MEN, `PROBE_BANK(2).u_macro.A_BIST_MEN, `PROBE_BANK(1).u_macro.A_BIST_MEN, `PROBE_BANK(0).u_macro.A_BIST_MEN};
+
   // no functional request while the port is not allowed, outside test mode
   always @(negedge clk) begin
     if (cycle >= 2 && dut.u_test_control.test_mode === 1'b0 && dut.macro_ctl[1] !== 1'b1 && probe_enable !== 16'd0) begin
@@ -348,6 +360,10 @@
     repeat (24) begin
       @(negedge clk);
       deposit_pins();
+      #1;
+      if (probe_macro_enable !== 32'd0) begin
+        fail($sformatf("test mode: macro enables 0x%08h (BIST, then functional; stores, banks) with requests 0x%04h", probe_macro_enable, probe_enable));
+      end
       capture_parity(due, seen);
       if (seen !== due) begin
         fail($sformatf("pin_parity (stores, banks): expected 0x%04h, seen 0x%04h", due, seen));
