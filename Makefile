@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) signoff/pandeirox_mbd.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench mutants coverage scan-shift-power floorplan place cts route gds early check-floorplan picture final-picture check clean
+.PHONY: all model bench mutants coverage scan-shift-power floorplan place cts route gds early check-floorplan picture final-picture check clean layout-check
 
 all: place
 
@@ -61,13 +61,21 @@ early: $(PNR_DIR)/4_place.def
 
 check-floorplan: $(PNR_DIR)/reports/check_floorplan.txt
 
+# The routed layout is held to sign-off's own checks of constraints, macros, supplies, routing and slack,
+# where a miss that signoff/pending lists still passes, and the final netlist is then proved.
+LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
+
+layout-check: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	$(SIGNOFF) -D synth_dir=$(SYNTH_DIR) -D pnr_dir=$(PNR_DIR) --only $(LAYOUT_CHECKS) --out build/signoff-layout
+	$(MAKE) --no-print-directory layout-equivalence
+
 picture: $(PNR_DIR)/4_place.def scripts/layout_picture.tcl
 	@mkdir -p $(PNR_DIR)/logs
 	LAYOUT_DEF=$(PNR_DIR)/4_place.def LAYOUT_PNG=$(abspath $(PNR_DIR)/4_place.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
 # what CI runs on every landing
-check: model bench mutants coverage fourstate place early check-floorplan check-chains scanshift equivalence
+check: model bench mutants coverage fourstate probes place early check-floorplan check-chains scanshift equivalence layout-check check-hold-buffers
 
 clean:
 	rm -rf $(PNR_DIR) build/signoff-bench build/signoff-mutants build/signoff-coverage build/signoff-early-place

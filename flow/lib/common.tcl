@@ -22,6 +22,14 @@ proc read_libraries {} {
   }
 }
 
+proc corner_libraries {corner} {
+  set files [list $::corner_cell_lib($corner)]
+  foreach macro $::macros {
+    lappend files $::sram_ref/lib/${macro}_$::corner_macro_suffix($corner).lib
+  }
+  return $files
+}
+
 proc read_constraints {} {
   set ::env(SIGNOFF_MODE) $::timing_mode
   if {[file exists $::sdc_file]} {
@@ -36,6 +44,107 @@ proc read_constraints {} {
   set_wire_rc -signal -layer $::signal_wire_layer
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use
+}
+
+# Every mode of the constraints in one session, so that each repair sees them all. The main mode keeps the
+# corner scenes, and each other mode gets a scene per corner.
+proc read_timing_modes {} {
+  # the constraints set timing_mode themselves, from SIGNOFF_MODE
+  set main_mode $::timing_mode
+  foreach mode $::timing_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::sdc_file
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    if {$mode ne $main_mode} {
+      foreach corner $::corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      }
+    }
+    if {$mode in $::modes_without_port_paths} {
+      set_false_path -from [all_inputs -no_clocks]
+      set_false_path -to [all_outputs]
+    }
+  }
+  set ::timing_mode $main_mode
+  set_mode $main_mode
+  set ::env(SIGNOFF_MODE) $main_mode
+}
+
+proc scene_worst {scene delay} {
+  with_output_to_variable text {report_checks -path_delay $delay -scene $scene -format end -group_path_count 1}
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) +\((MET|VIOLATED)\)} $line -> slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc report_mode_slack {file} {
+  set channel [open $file w]
+  puts $channel [format "%-16s %9s %9s" scene setup hold]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $channel [format "%-16s %9s %9s" $name [scene_worst $name max] [scene_worst $name min]]
+  }
+  close $channel
+}
+
+# The macro inputs get a wider hold margin than the rest. It goes on as hold uncertainty at the macro clock
+# pins for the repair alone, so that one repair serves both.
+proc repair_hold {margin macro_margin} {
+  set clock_pins {}
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    lappend macros [$inst getName]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        lappend clock_pins [pin_name $pin]
+      }
+    }
+  }
+  with_output_to_variable text {report_checks -path_delay min -to [get_cells $macros] -digits 4}
+  if {![regexp {([0-9.]+) +[-0-9.]+ +clock uncertainty} $text -> uncertainty]} {
+    error "no hold check into the macros"
+  }
+  set macro_uncertainty [expr {$uncertainty + $macro_margin - $margin}]
+  puts [format "hold margin %.3f ns, %.3f ns at %d macro clock pins" $margin $macro_margin [llength $clock_pins]]
+
+  foreach mode $::timing_modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $macro_uncertainty [get_pins $clock_pins]
+  }
+  set_mode $::timing_mode
+  repair_timing -hold -hold_margin $margin
+  foreach mode $::timing_modes {
+    set_mode $mode
+    unset_clock_uncertainty -hold [get_pins $clock_pins]
+  }
+  set_mode $::timing_mode
+}
+
+# buffer_ports leaves out ports that case analysis holds, so those get their buffer here
+proc buffer_held_ports {cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [[$bterm getNet] getITerms]
+    if {[llength $pins] == 1 && [string match $::buffer_pattern [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  puts "ports buffered by hand: $count"
 }
 
 proc make_block_tracks {} {

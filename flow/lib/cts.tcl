@@ -122,15 +122,17 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# constraints again, with port budgets from the built tree
+# every mode again, with port budgets from the built tree
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_timing_modes
 estimate_parasitics -placement
+report_mode_slack $pnr_dir/reports/5_cts_modes_before.txt
 
-# timing repair behind the tree
+# Setup and loads are repaired in every mode at once. Hold waits for extracted wires, because estimates
+# here overstate the clock skew and with it the hold misses.
+repair_design -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
@@ -148,6 +150,7 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 report_checks -path_delay min -group_path_count 3 -digits 3 > $reports/5_cts_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.txt
 
+report_mode_slack $reports/5_cts_modes.txt
 report_clock_groups $reports/5_cts_clock_groups.txt
 
 report_macro_leads $reports/5_cts_macro_clock.txt

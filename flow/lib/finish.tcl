@@ -14,7 +14,9 @@ check_antennas -report_file $reports/8_final_antenna.rpt
 # The database and DEF are written before extraction, which drops the router's patches.
 write_stage final
 
+read_timing_modes
 read_extraction final
+report_mode_slack $reports/8_final_modes.txt
 report_design_area > $reports/8_final_area.txt
 report_worst_slack -max > $reports/8_final_slack.txt
 report_tns >> $reports/8_final_slack.txt

@@ -15,9 +15,14 @@ detailed_placement
 # scan chains by location
 source [file join [file dirname [info script]] stitch.tcl]
 
+# port buffers, kept through later repairs
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+buffer_held_ports $port_buffer
+
 # electrical repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 

@@ -1,11 +1,13 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 
 read_stage 6_route
-set_propagated_clock [all_clocks]
+source [block_file timing]
+read_timing_modes
 
-# timing round on the routed database
+# timing round on the routed database, in every mode
 read_extraction 7_eco_start
 global_route -start_incremental
+repair_timing -setup
 repair_timing -hold
 detailed_placement
 global_route -end_incremental

@@ -188,7 +188,7 @@ set south_clock [port_list {clk rst_n}]
 spread_pins $south_clock south [expr {$middle - 4}] [expr {$middle + 4}] $pin_layer_vertical
 set south_west {}
 set south_east {}
-foreach port [port_list {in_valid in_last in_ready in_data*}] {
+foreach port [port_list {in_valid in_first in_last in_ready in_data*}] {
   if {[regexp {in_data\[(\d+)\]} $port -> bit] && $bit >= 32} {
     lappend south_east $port
   } else {

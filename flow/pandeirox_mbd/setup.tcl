@@ -72,6 +72,8 @@ set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set port_buffer sg13g2_buf_4
+set buffer_pattern sg13g2_buf_*
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 
 # supplies
@@ -88,9 +90,15 @@ set scan_twin {
 }
 set scan_clock clk
 # The mode-bit synchronizers hold the test mode while the chains shift, so they stay plain flops.
+# The core reset synchronizer stays plain too, so that it still holds the core in reset when the
+# test mode ends, and so do the local copies of test_mode and the macros' port control, which must
+# hold through shift.
 set scan_keep_plain {
   u_test_control.u_test_mode_sync.*
   u_test_control.u_bist_mode_sync.*
+  u_test_control.u_core_reset_sync.*
+  *.local_test_mode*
+  *.port_control*
 }
 
 # placement
