@@ -48,6 +48,22 @@ proc driven_net {inst} {
   return NULL
 }
 
+# output ports of a cell's net, directly or through buffers
+proc reached_ports {inst} {
+  set net [driven_net $inst]
+  if {$net eq "NULL" || $net eq ""} {
+    return {}
+  }
+  set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf} [master_name [$iterm getInst]]]} {
+      lappend ports {*}[reached_ports [$iterm getInst]]
+    }
+  }
+  return $ports
+}
+
+# a scan_out port, directly or through the port's buffer
 proc drives_scan_out {inst} {
   set net [driven_net $inst]
   if {$net eq "NULL" || $net eq ""} {
@@ -55,6 +71,11 @@ proc drives_scan_out {inst} {
   }
   foreach bterm [$net getBTerms] {
     if {[string match {scan_out\[*} [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf} [master_name [$iterm getInst]]] && [drives_scan_out [$iterm getInst]]} {
       return 1
     }
   }
@@ -251,8 +272,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend bad_ends "chain $chain ends on [$previous getName]"
   }
   if {$end_gate ne ""} {
-    set out_root [driven_net $end_gate]
-    set out_ports [lmap bterm [$out_root getBTerms] {$bterm getName}]
+    set out_ports [reached_ports $end_gate]
     set enable_root [net_root [[$end_gate findITerm B] getNet]]
     if {"scan_out\[$chain\]" ni $out_ports || $enable_root ne [list port $scan_enable_port]} {
       lappend bad_gates "chain $chain: gate drives {$out_ports}, enable from $enable_root"
