@@ -50,11 +50,13 @@ module test_control
   // core reset
   // the core is held in reset while either mode bit is set and released two
   // cycles after both clear, so scan or bist leaves no datapath state behind.
-  // these stages are never scanned. the functional port returns two cycles
+  // its flops are never scanned. the functional port returns two cycles
   // after the release, long before the first store write of a new packet.
   assign core_hold = test_mode | bist_mode;
 
-  reset_sync u_core_reset_sync (
+  reset_sync #(
+    .HOLD(1'b1)
+  ) u_core_reset_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (core_hold),
