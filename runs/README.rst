@@ -17,6 +17,10 @@ stage did not produce the figure.
    chains       ``7fe5803`` placement  -0.25    -3.16    -0.60     \-       \-     1.526
    route        ``a0a9ec3`` final      +0.18    0        +0.08     0        0      1.619
    sign-off     ``a0a9ec3`` sign-off   +0.024   0        +0.077    \-       0      1.619 (func)
+   trial 2      ``f7cabdf`` final      +0.13    0        +0.06     0        0      1.633
+   synthesis 3  ``a169319`` synthesis  +0.01    0        \-        \-       \-     1.245 (85,178 cells)
+   placement 3  ``a169319`` placement  -0.08    -0.13    -0.62     \-       \-     1.544
+   route 3      ``a169319`` final      +0.29    0        +0.05     0        0      1.614
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
@@ -24,7 +28,10 @@ ideal clocks, and its hold figure is before any hold repair. Routed slack is
 the flow's own, on its extraction, in ``func``; setup at the slow corner and
 hold at the fast one. The route row's overflow is on real tracks. The
 sign-off row is the sign-off command's own func figures on its extraction;
-capture and tap fail there (``2026-12-22-signoff.rst``).
+capture and tap fail there (``2026-12-22-signoff.rst``). From trial 2 on, the
+flow repairs every mode, and the routed slack and hold are the worst over the
+five modes. The whole sign-off run of ``a169319`` is in
+``2026-12-23-signoff.rst`` and ``signoff.csv``.
 
 .. table:: Records
    :widths: 40 60
@@ -41,4 +48,9 @@ capture and tap fail there (``2026-12-22-signoff.rst``).
                                         supply pins, distinct clock buffer names
    ``2026-12-22-signoff.rst``           bench reset check, BIST read off the port,
                                         the open items of the first whole run
+   ``2026-12-23-rtl-compare.rst``       bank request registers as packed vectors
+   ``2026-12-23-review-cases.rst``      fixes and tests for review items R14 to R19
+   ``2026-12-23-mode-repair.rst``       repair in every mode, local test-mode
+                                        registers, hold margin
+   ``2026-12-23-signoff.rst``           RTL freeze at ``a169319``, the whole run
    ==================================== ============================================
