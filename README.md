@@ -10,34 +10,33 @@ The interpolated delay and rate, amplitude, SNR and mean power leave on a
 with 16 SRAM macros, full scan, memory BIST of every macro and an IEEE 1149.1
 TAP.
 
-![placed block](runs/pictures/place.png)
+![routed block](runs/pictures/final.png)
 
-The design is not signed off. It is routed with a GDS, and the first whole
-sign-off run (`runs/2026-12-22-signoff.rst`) gave SIGNOFF FAIL with 25 checks
-passed; its open items stand in `signoff/pending` (see Status).
+The RTL is frozen at `a169319`. The routed block of that RTL went through a
+whole sign-off run, recorded in `runs/2026-12-23-signoff.rst`, whose open
+items stand in `signoff/pending` (see Status).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 8 ns | func +0.024 ns setup, +0.077 ns hold (fast corner) | sign-off |
-| cells | about 105,000 | 84,930 after synthesis (81,142 without buffers) | synthesis |
+| core clock, every mode | 8 ns, 40 ns in shift | all five modes close at every corner: setup +0.122 ns (slow), hold +0.070 ns (fast) | sign-off `a169319` |
+| cells | about 105,000 | 85,178 after synthesis (81,703 without buffers) | synthesis `a169319` |
 | lanes | 2 to 4, nearest the planned size | 4 | synthesis |
 | search, four lanes | within 16,384 cycles | 14,533 cycles (two lanes: 27,845) | bench workload |
 | search cycles times lanes | at most 65,536 | 58,132 | bench workload |
 | BIST, all 16 macros | within 6,000 cycles | 5,181 cycles, seen through the TAP (an upper bound); passes on the routed netlist | bench bist, gatesim |
-| utilization at first placement | 56% | 56.1% | placement |
-| outline | 4:1 | core 4,717.44 x 1,179.36 um, die 4,737.60 x 1,202.04 um | placement |
-| scan chains | 16, within 2% | 16 of 667 to 668 flops (0.15%), 18 lockup latches; shift simulation passes | route |
-| IR drop per rail | 2% at 1.25 times the heavier load | 0.58% VDD, 0.44% VSS at the column pass (161.7 mW); scan shift is lighter (22.7 mW), so 0.72% at 1.25 times | sign-off, scan-shift-power |
-| hold buffers | under 2% of cell area | 2.49% (3,380 cells), over | route |
-| every mode closes | func, shift, capture, bist, tap | func, shift and bist close at every corner; capture -1.31 ns and tap -6.37 ns | sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | mutants |
+| utilization at first placement | 56% | 56.4% (1.540 mm2 of cells, 1.597 mm2 of SRAM) | check-floorplan `a169319` |
+| outline | 4:1 | core 4,717.44 x 1,179.36 um, die 4,737.60 x 1,202.04 um | floorplan `a169319` |
+| scan chains | 16, within 2% | 16 of 669 to 670 flops (0.15%), 13 lockup latches; shift simulation passes | check-chains, scanshift `a169319` |
+| IR drop per rail | 2% at 1.25 times the heavier load | 0.55% VDD, 0.43% VSS at the column pass (160.3 mW); scan shift is lighter (22.3 mW), so 0.68% at 1.25 times | sign-off `a169319`, scan-shift-power |
+| hold buffers | under 2% of cell area | 1.11% (2,055 cells) | check-hold-buffers `a169319` |
+| mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (80%, open), 17 of 20 in control | sign-off |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | sign-off |
 | DRC, LVS | clean, no waiver | 0 markers, LVS pass | sign-off |
 
 Figures come from the runs recorded in `runs/`, at the commit named there.
-Figures that rest on the SRAMs' Liberty views are estimates until the routed
-design is extracted.
+Power and IR drop rest on the SRAMs' Liberty views and are estimates.
 
 ## Building
 
@@ -57,11 +56,13 @@ after `make gds`.
 | `make early` | early sign-off on the placed DEF in every mode |
 | `make check-floorplan` | the project's own floorplan and density check |
 | `make fourstate` | four-state power-up simulation |
+| `make probes` | bench runs that reach inside the design: pin observation, BIST shorts, mode exits, configuration copy |
 | `make mutants`, `make coverage` | the sign-off command's mutant and coverage checks |
 | `make check-chains`, `make scanshift` | chain trace and balance check, shift simulation through every chain |
 | `make gds` | clock tree, routing, ECO, fill and the GDS merge under `build/pnr` |
 | `make check-hold-buffers`, `make scan-shift-power` | hold-buffer share, scan shift power against the column pass |
-| `make check` | what CI runs: model, bench, mutants, coverage, four-state run, placement, early sign-off, floorplan and chain checks, shift simulation, equivalence |
+| `make layout-check` | the routed design against the sign-off command's constraint, macro, grid, routing and slack checks, then the final netlist proved equal to the RTL |
+| `make check` | what CI runs: model, bench, mutants, coverage, four-state and probe runs, placement, early sign-off, floorplan and chain checks, shift simulation, equivalence, the routed layout's checks and the hold-buffer share |
 
 ## Layout of the repository
 
@@ -82,31 +83,29 @@ after `make gds`.
 
 ## Status
 
-The RTL is complete at four lanes and passes all eleven bench runs, the
-four-state power-up run, the equivalence proof and the gate simulations of
-both netlists. The block is placed on the planned floorplan, stitched into 16
-balanced chains, clock-tree built, routed with no router marker, and streamed
-to a GDS that passes DRC and LVS. The RTL is not frozen yet.
+The RTL is frozen at `a169319`. After the freeze an RTL change needs a reason
+from a report, a review or a failing test. The outline is fixed with it: a core
+of 4,717.44 x 1,179.36 um in a die of 4,737.60 x 1,202.04 um, which 56%
+utilization gives for 1.540 mm2 of standard cells at first placement and the
+16 SRAMs.
 
-The layout of the sign-off run was built from the RTL at `9194e2b`. Since
-then the BIST collar's compare changed by one line (`480b2c9`) and the bench's
-reset check (`7a44cf5`), so the committed RTL rebuilds a layout that has not
-itself been through a whole sign-off run.
+The routed block of the frozen RTL passes 28 sign-off checks, every mode's
+timing at every corner among them (`runs/2026-12-23-signoff.rst`). It is not
+signed off:
 
-Open, from `signoff/pending`:
+- `mutants`: 24 of 30 caught against 85%, listed in `signoff/pending`. Two
+  survivors are seen only by the white-box `make probes` runs, and four want
+  cases aimed at them.
+- `faults`: the power-up fault's patch no longer applied to the packet parser
+  after the framing change. It was rewritten and `make fourstate-fault`
+  rejects the patched design, but no whole run has judged the new patch yet.
+- The block is about 19% under its planned 105,000 cells, because a lane
+  synthesizes to about 7,000 cells rather than 12,000. Nothing was added to
+  reach the figure.
 
-- capture and tap timing (the test-mode bypass path and the `test_mode` net,
-  unrepaired because the flow repairs in func only);
-- shift-mode capacitance on three nets and the port buffers;
-- the RTL comparison of the bank request registers, which the equivalence
-  proof covers and `[[retimed]]` should take;
-- hold buffers at 2.49% of cell area against 2%;
-- `runs/signoff.csv`, written by a whole run with `--record`;
-- two surviving mutants want cases aimed at them, and three cannot be seen at
-  the ports (`runs/2026-12-22-mutants.rst`);
-- the block is about 19% under its planned 105,000 cells, because a lane
-  synthesizes to about 7,000 cells rather than 12,000.
+The block is one level, so the sign-off command's timing of it is flat timing.
 
-Stages are redone when their inputs' content changes for synthesis, which
-depends on a checksum stamp of its sources. The layout stages still follow
-file dates.
+CI runs the flow through detailed routing and holds the routed layout to the
+sign-off command's constraint, macro, grid, routing and slack checks, then
+proves the final netlist equal to the RTL (`make layout-check`). Every stage is
+redone when the content of its sources changes, never for a date alone.
