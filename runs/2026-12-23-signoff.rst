@@ -50,8 +50,8 @@ pending row and ``faults`` in error::
 The fault patch named a line of the packet parser that the framing change had
 moved. It was rewritten against the frozen RTL and applies again; ``make
 fourstate-fault`` then rejects the patched design as before. The faults check
-is rerun on its own after this record (``build/lead/so-faults``); a whole run
-with the new patch has not been made.
+was then rerun on its own (``signoff run --only faults``): 2 of 2 items pass.
+A whole run with the new patch has not been made.
 
 The mutant draw is the same as on ``8a7b6a3``. Two survivors hold a macro's
 port allow bit at 1. No port shows that, because the core is held in reset

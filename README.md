@@ -98,7 +98,8 @@ signed off:
   cases aimed at them.
 - `faults`: the power-up fault's patch no longer applied to the packet parser
   after the framing change. It was rewritten and `make fourstate-fault`
-  rejects the patched design, but no whole run has judged the new patch yet.
+  rejects the patched design, and the faults check alone then passed 2 of 2;
+  no whole run has judged the new patch yet.
 - The block is about 19% under its planned 105,000 cells, because a lane
   synthesizes to about 7,000 cells rather than 12,000. Nothing was added to
   reach the figure.
