@@ -4,8 +4,7 @@ SCANSHIFT_CELLS = $(SCANSHIFT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 .PHONY: check-chains scanshift
 
-# chains are stitched inside the placement stage and their order is handed off beside it
-$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def: flow/lib/stitch.tcl
+# chains are stitched inside the placement stage (its stamp holds the stitch script) and their order is written beside it
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/4_place.odb
 
 check-chains: $(PNR_DIR)/reports/check_chains.txt
