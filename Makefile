@@ -74,8 +74,61 @@ picture: $(PNR_DIR)/4_place.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$(PNR_DIR)/4_place.def LAYOUT_PNG=$(abspath $(PNR_DIR)/4_place.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 
-# what CI runs on every landing
-check: model bench mutants coverage fourstate probes place early check-floorplan check-chains scanshift equivalence layout-check check-hold-buffers
+# What CI runs on every landing. The targets are independent but for the layout chain, so CI runs them
+# side by side with make -j 3, each at a pinned thread count (PNR_THREADS, SIGNOFF_JOBS, the simulator's 4).
+# The layout chain is listed first, because it is the longest.
+check: layout-check check-hold-buffers place early check-floorplan check-chains scanshift equivalence mutants coverage bench model fourstate probes
+
+# Sign-off of the whole block: the layout from the netlist to GDS with its ECO stage, the whole sign-off
+# command, and beside it the project's own checks. Every check runs even after a failure, and the target
+# fails when any of them failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FULL_JOBS ?= 10
+SIGNOFF_FULL_DIR = build/signoff-full
+OWN_CHECKS = check-floorplan check-chains scanshift fourstate check-hold-buffers layout-equivalence
+OWN_CHECK_DIR = build/ownchecks
+
+.PHONY: signoff signoff-whole own-checks release extra-drc
+
+signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-whole own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift-power > $(OWN_CHECK_DIR)/scan-shift-power.log 2>&1 \
+	  && echo "PASS scan-shift-power" >> $(OWN_CHECK_DIR)/summary.txt \
+	  || { echo "FAIL scan-shift-power" >> $(OWN_CHECK_DIR)/summary.txt; status=1; }; \
+	tail -n 1 $(SIGNOFF_FULL_DIR).log; cat $(OWN_CHECK_DIR)/summary.txt; \
+	exit $$status
+
+signoff-whole:
+	signoff run -j $(SIGNOFF_FULL_JOBS) signoff/pandeirox_mbd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_DIR) > $(SIGNOFF_FULL_DIR).log 2>&1 \
+	  || { tail -n 30 $(SIGNOFF_FULL_DIR).log; exit 1; }
+
+# the own checks one after another, each with its log and a line in the summary
+own-checks:
+	@mkdir -p $(OWN_CHECK_DIR)
+	@rm -f $(OWN_CHECK_DIR)/summary.txt
+	@status=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECK_DIR)/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> $(OWN_CHECK_DIR)/summary.txt; \
+	  else echo "FAIL $$check" >> $(OWN_CHECK_DIR)/summary.txt; status=1; fi; \
+	done; cat $(OWN_CHECK_DIR)/summary.txt; exit $$status
+
+# the release bars on the signed-off layout; nothing may be open
+release: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	signoff run -j $(SIGNOFF_FULL_JOBS) signoff/pandeirox_mbd.toml --release --out build/signoff-release > build/signoff-release.log 2>&1; \
+	  status=$$?; tail -n 3 build/signoff-release.log; exit $$status
+
+# The kit's extra DRC rules, which the sign-off configuration leaves out because they run on one core for
+# hours at this size. Run by hand on the signed-off GDS, outside CI.
+EXTRA_DRC_DIR = build/extra-drc
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+extra-drc: $(PNR_DIR)/final.gds
+	@mkdir -p $(EXTRA_DRC_DIR)
+	klayout -b -r $(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=$(abspath $<) -rd topcell=pandeirox_mbd \
+	  -rd report=$(abspath $(EXTRA_DRC_DIR))/maximal.lyrdb -rd log=$(abspath $(EXTRA_DRC_DIR))/maximal.log \
+	  -rd run_mode=deep -rd threads=1 -rd drc_json=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
+	  -rd no_recommended=false > $(EXTRA_DRC_DIR)/run.log 2>&1
+	python3 scripts/count_markers.py $(EXTRA_DRC_DIR)/maximal.lyrdb
 
 clean:
 	rm -rf $(PNR_DIR) build/signoff-bench build/signoff-mutants build/signoff-coverage build/signoff-early-place

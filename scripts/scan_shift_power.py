@@ -334,10 +334,32 @@ def column_pass_mw(report_path, given):
     return found[0], f"power_mw in {report_path}"
 
 
+def rail_drops(report_path):
+    if not os.path.exists(report_path):
+        return None, f"{report_path} not found"
+    with open(report_path) as handle:
+        report = json.load(handle)
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    drops = {}
+    for item in items:
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+        if not match:
+            return None, f"unreadable drop item {name} in {report_path}"
+        drops[name.split("/", 1)[1]] = float(match.group(1))
+    if sorted(drops) != ["VDD", "VSS"]:
+        return None, f"no drop of both rails in the ir check of {report_path}"
+    return drops, report_path
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift power at 50% toggle against the column-pass power")
     parser.add_argument("--def", dest="def_file", default="build/pnr/final.def")
     parser.add_argument("--spef", default="build/pnr/final.spef")
+    parser.add_argument("--load-scale", type=float, default=1.25)
+    parser.add_argument("--drop-limit-pct", type=float, default=2.0)
     parser.add_argument("--liberty", default=CELL_LIBERTY)
     parser.add_argument("--macro-liberty", nargs="*", default=MACRO_LIBERTY)
     parser.add_argument("--report", default="build/signoff-full/report.json")
@@ -519,7 +541,21 @@ def main():
         print("FAIL scan shift power: scan shift is the heavier load, so the column pass does not bound the IR target")
         return 1
     print("PASS scan shift power: the column pass is the heavier load")
-    return 0
+
+    # The sign-off drop is for the column pass alone, and static drop scales with the load.
+    drops, origin = rail_drops(options.report)
+    if drops is None:
+        print(f"FAIL implied IR drop: {origin}")
+        return 2
+    status = 0
+    for rail, drop_pct in sorted(drops.items()):
+        implied_pct = drop_pct * options.load_scale * max(shift_mw, column_mw) / column_mw
+        verdict = "PASS" if implied_pct <= options.drop_limit_pct else "FAIL"
+        print(f"{verdict} implied IR drop {rail}: {drop_pct:.3f}% at the column pass, {implied_pct:.3f}% at"
+              f" {options.load_scale:g} times the heavier load (limit {options.drop_limit_pct:g}%)")
+        if verdict == "FAIL":
+            status = 1
+    return status
 
 
 if __name__ == "__main__":

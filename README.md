@@ -43,9 +43,10 @@ Power and IR drop rest on the SRAMs' Liberty views and are estimates.
 The tools the project needs are the synthesizer, the place-and-route tool, the
 simulator and the equivalence checker named in `tools/README.rst`, OpenROAD
 and KLayout for pictures, Python 3 with NumPy and pytest, and the machine's
-`signoff` command, which is the project's sign-off. `make check` runs what CI
-runs, and a whole sign-off run is `signoff run signoff/pandeirox_mbd.toml`
-after `make gds`.
+`signoff` command, which is the project's sign-off. `make -j 3 check` runs
+what CI runs, three targets side by side. `make signoff` rebuilds the block to
+GDS, runs the whole sign-off command and the project's own checks beside it,
+and fails when any of them fails.
 
 | Target | Does |
 |---|---|
@@ -62,6 +63,9 @@ after `make gds`.
 | `make gds` | clock tree, routing, ECO, fill and the GDS merge under `build/pnr` |
 | `make check-hold-buffers`, `make scan-shift-power` | hold-buffer share, scan shift power against the column pass |
 | `make layout-check` | the routed design against the sign-off command's constraint, macro, grid, routing and slack checks, then the final netlist proved equal to the RTL |
+| `make signoff` | the layout to GDS, the whole sign-off run (`build/signoff-full`) and the own checks (`build/ownchecks/summary.txt`): floorplan, chains, shift simulation, four-state power-up and its fault, hold-buffer share, final netlist proof, scan shift power and the IR drop it implies |
+| `make release` | the sign-off command's release run on the same layout |
+| `make extra-drc` | the kit's extra DRC rules on the final GDS, outside CI (hours on one core) |
 | `make check` | what CI runs: model, bench, mutants, coverage, four-state and probe runs, placement, early sign-off, floorplan and chain checks, shift simulation, equivalence, the routed layout's checks and the hold-buffer share |
 
 ## Layout of the repository
