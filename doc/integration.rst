@@ -2,70 +2,209 @@ Integration notes
 =================
 
 Pandeirox-MBD is handed to chip integration as one hardened block,
-``pandeirox_mbd``, with its routed database, GDS, LEF, Liberty views, netlist,
-SPEF, SDC by mode, chain order and TAP instruction map. The TAP instruction
-map is in :doc:`interface`. The other views come from the routed design and
-are not built yet.
+``pandeirox_mbd``, in IHP SG13G2. It runs at 125 MHz at the slow corner
+(1.08 V, 125 C), has 143 signal pins and 16 SRAM macros, and sits in a 4:1
+strip between the cross-correlator array on its south edge and the host
+interface on its north edge. Ports, registers and the TAP instruction map are
+given in :doc:`interface`, and the function, floorplan and clocking in
+:doc:`spec`. Every figure below comes from the layout of the RTL at
+``a169319`` and its whole sign-off run (``runs/2026-12-23-signoff.rst``)
+unless another run is named.
+
+That run ended in SIGNOFF FAIL, so the block is not signed off. The mutant
+score was 80% against the 85% required and is listed in ``signoff/pending``.
+The faults check failed because one of its patches no longer applied. With
+the patch rewritten it passes when run alone, but no whole run has been made
+since. Timing, power grid, IR drop, DRC, LVS and the gate-level runs passed.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff/``, and none of them
+is committed. Each view also has a target of its own.
+
+.. table:: Hand-off targets
+   :widths: 22 78
+
+   ==================== ==========================================================
+   Target               View
+   ==================== ==========================================================
+   ``handoff-db``       routed database, DEF and GDS, as signed off
+   ``handoff-lef``      LEF abstract with the outline, the signal pins,
+                        obstructions on Metal1 to Metal5, and TopMetal1 supply
+                        pins at the six tap points of each rail
+   ``handoff-liberty``  Liberty timing models at the slow, typical and fast
+                        corners
+   ``handoff-netlist``  final Verilog netlist, with and without the physical-only
+                        cells (fill, decap, antenna diodes)
+   ``handoff-spef``     parasitics of the routed block in SPEF, one nominal
+                        extraction used at every corner
+   ``handoff-sdc``      standalone SDC of each mode (func, shift, capture, bist,
+                        tap)
+   ``handoff-chains``   scan chain order, read from the final database
+   ``handoff-check``    comparison of the views with the block: port slack
+                        through the slow model against flat timing (func and
+                        shift), the LEF against the layout, and each SDC
+   ==================== ==========================================================
+
+The targets are new, and the file names below are those they write at
+present. They may still change.
+
+.. table:: Files in build/handoff
+   :widths: 40 60
+
+   ===================================== =====================================
+   View                                  File
+   ===================================== =====================================
+   routed database, DEF, GDS             ``pandeirox_mbd.odb``,
+                                         ``pandeirox_mbd.def``,
+                                         ``pandeirox_mbd.gds``
+   LEF abstract                          ``pandeirox_mbd.lef``
+   Liberty                               ``pandeirox_mbd_slow.lib``,
+                                         ``pandeirox_mbd_typ.lib``,
+                                         ``pandeirox_mbd_fast.lib``
+   netlist without physical-only cells   ``pandeirox_mbd.v``
+   netlist with physical-only cells      ``pandeirox_mbd_physical.v``
+   SPEF                                  ``pandeirox_mbd.spef``
+   SDC                                   ``sdc/pandeirox_mbd_MODE.sdc``
+   chain order                           ``pandeirox_mbd_chains.txt``
+   ===================================== =====================================
+
+The corners of the Liberty views are slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C, with the SRAMs' fast view at -55 C). The kit
+has one calibrated set of extraction rules, so the SPEF has no minimum or
+maximum RC variant.
 
 Placement in the chip
 ---------------------
 
-The block is a 4:1 strip with its long edges against its neighbours: the
-cross-correlator array on the south edge and the host interface on the north
-edge. Ingress pins and ``clk`` are at the middle of the south edge, egress pins
-at the middle of the north edge, and the TAP and scan pins on the west edge.
-Signals use Metal1 to Metal5. The block's grid ends on TopMetal1, and the chip's
-TopMetal2 must feed three taps per rail on each long edge, at about one sixth,
-one half and five sixths of the width. Those six points per rail are the
-sources at which the block's IR drop is signed off, so a chip grid that feeds
-the block elsewhere must be analysed again.
+The die is 4,737.60 by 1,202.04 um, with a core of 4,717.44 by 1,179.36 um.
+The block was laid out and signed off in orientation N (R0), with its long
+edges facing south and north. Any other orientation must keep the
+cross-correlator array on the ingress edge, the host interface on the egress
+edge and the test pins on the edge where the chip's test routing arrives, and
+the chip's supply taps must follow the block's tap points.
+
+.. table:: Signal pins (final DEF)
+   :widths: 34 12 12 42
+
+   =============================== ====== ======== ===========================
+   Pins                            Edge   Layer    Position (um)
+   =============================== ====== ======== ===========================
+   ``in_*``, ``clk``, ``rst_n``    south  Metal2   x from 2,184.96 to 2,550.72
+   ``out_*``                       north  Metal2   x from 2,181.12 to 2,556.48
+   ``scan_in``                     west   Metal3   y from 70.14 to 542.64
+   ``scan_en``, TAP pins           west   Metal3   y from 585.48 to 616.98
+   ``scan_out``                    west   Metal3   y from 659.82 to 1,132.32
+   =============================== ====== ======== ===========================
+
+Signals use Metal1 to Metal5, and the block's power grid uses Metal5 and
+TopMetal1, so TopMetal2 is the only layer left for chip wiring over the
+block.
+
+Supply taps and IR drop
+-----------------------
+
+The block's grid ends on TopMetal1, with a VDD and a VSS trunk along each long
+edge. The chip's TopMetal2 must feed three taps per rail on each long edge, at
+one sixth, one half and five sixths of the width. The six points of each rail
+are the sources at which the IR drop was signed off.
+
+.. table:: Supply taps on TopMetal1 (um from the die origin)
+   :widths: 16 16 34 34
+
+   ====== ====== ============================== ==========
+   Rail   Edge   x                              y
+   ====== ====== ============================== ==========
+   VDD    south  789.76, 2,368.80, 3,947.84     9.00
+   VSS    south  789.76, 2,368.80, 3,947.84     29.00
+   VSS    north  789.76, 2,368.80, 3,947.84     1,173.04
+   VDD    north  789.76, 2,368.80, 3,947.84     1,193.04
+   ====== ====== ============================== ==========
+
+.. table:: Power and static IR drop
+   :widths: 50 50
+
+   ======================================== ==================================
+   Figure                                   Value
+   ======================================== ==================================
+   power over a column pass, typical corner 160.3 mW, of which 62.6 mW in the
+                                            macros
+   scan shift at 50% toggle                 22.3 mW (0.139 times the column
+                                            pass)
+   IR drop, VDD                             0.55% (6.6 mV)
+   IR drop, VSS                             0.43% (5.2 mV)
+   IR drop, VDD, at 1.25 times the load     0.68%
+   limit per rail                           2% at 1.25 times the heavier
+                                            load (1.6% at the workload)
+   ======================================== ==================================
+
+The drop is static and taken from ideal supplies at the six taps, so the
+drop of the chip's grid up to the taps adds to it, and the two levels must
+share the 2% between them. A chip grid that feeds the block at other points
+must be analysed again. Power and IR drop rest on the SRAMs' Liberty views
+alone and are estimates. The activity comes from the workload run of the
+testbench without cell delays, so glitch power is left out. The scan shift
+figure comes from ``make scan-shift-power`` and is an estimate outside
+sign-off.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 125 MHz in every mode but scan shift, where it runs at
-25 MHz. ``tck`` runs at 25 MHz and is asynchronous to ``clk``. ``trst_n`` must be
-asserted at power-up for at least three ``tck`` cycles, because the mode
-register has no power-on value, and ``rst_n`` for at least 16 ``clk`` cycles.
-Both resets may be asserted at any time and in any order.
+.. table:: Clocks
+   :widths: 10 30 60
+
+   ======= ============================ =========================================
+   Clock   Period                       Insertion delay to the port registers
+                                        (mean, func, slow / typical / fast)
+   ======= ============================ =========================================
+   clk     8 ns, 40 ns in scan shift    2.07 / 1.36 / 0.94 ns, skew 0.12 ns
+   tck     40 ns, asynchronous to clk   0.78 / 0.50 / 0.35 ns
+   ======= ============================ =========================================
+
+The port budgets count from the mean arrival of each clock at the block's
+port registers, so the chip's clock tree must treat the block as a sink with
+the insertion delay above. Setup uncertainty is 250 ps and hold uncertainty
+50 ps on both clocks. In the sign-off run all five modes met timing at every
+corner, with a worst setup slack of +0.122 ns (slow) and a worst hold slack of
++0.070 ns (fast).
+
+.. table:: Resets
+   :widths: 12 20 68
+
+   ======== ================ ===================================================
+   Reset    Minimum length   Use
+   ======== ================ ===================================================
+   rst_n    16 ``clk``       core reset, asserted asynchronously and released
+            cycles           through a two-stage synchronizer, after which
+                             ``in_ready`` rises on the third ``clk`` edge
+   trst_n   3 ``tck``        TAP reset, asserted asynchronously, which also
+            cycles           clears the mode register, the BIST controller and
+                             its fail bits
+   ======== ================ ===================================================
+
+Both resets must be asserted at power-up. ``trst_n`` is needed there because
+the mode register has no power-on value of its own. After power-up either
+reset may be asserted at any time and in any order, and :doc:`interface`
+gives the effect of each one at the ports.
 
 Ingress source
 --------------
 
-The block has 143 signal pins, of which the ingress stream takes 68 on the
-south edge. The correlator array must drive ``in_first`` high on the header
-beat of every packet and low on every other beat, within the same 3.2 ns as
-``in_valid`` and ``in_last``. Where the source is not reset with the block, it
-must hold its beat through ``rst_n``, as valid/ready requires, and then go on
-with the same stream. The block drops the rest of an interrupted packet
-without counting an error and takes the next header whole, so no packet needs
-to be sent again. A core reset still returns the configuration sets to their
-reset value and loses the dataset in progress. The source should therefore
-send a configuration packet next, and the period packets after the
-interrupted one count as errors until the next period 0.
+The ingress stream takes 68 of the signal pins. The correlator array must
+drive ``in_first`` high on the header beat of every packet and low on every
+other beat, within the same 3.2 ns as ``in_valid`` and ``in_last``. Where the
+source is not reset with the block, it must hold its beat through ``rst_n``,
+as valid/ready requires, and then go on with the same stream. The block
+drops the rest of an interrupted packet without counting an error and takes
+the next header whole, so no packet needs to be sent again. A core reset
+still returns the configuration sets to their reset value and loses the
+dataset in progress. The source should therefore send a configuration packet
+next, and the period packets after the interrupted one count as errors until
+the next period 0.
 
-TAP chaining
+Port budgets
 ------------
-
-The TAP is meant to be chained with the chip's other TAPs. ``tdi`` and ``tms``
-are sampled on the rising edge of ``tck`` and must be launched on the falling
-edge by the upstream TAP or the tester, with 18 ns of the 40 ns period used
-outside the block. ``tdo`` changes on the falling edge and is valid 2 ns after
-it at the pin. The IDCODE's manufacturer field is 0 and is set for the chip by
-the ``IDCODE`` parameter of the top module. The block has no boundary register.
-
-Test
-----
-
-Scan uses ``test_mode`` (MODE = 01) with ``scan_en`` high to shift at 25 MHz and
-low to capture at 125 MHz. ``scan_out`` is low whenever ``scan_en`` is low, so
-chains of several blocks can be joined outside. Memory BIST runs on all 16
-macros at 125 MHz: load MODE = 10, shift BIST_START with 1, and poll
-BIST_STATUS until bit 0 is set. A run takes about 5,130 ``clk`` cycles. An
-interrupted run reports every macro failed.
-
-Budgets at the ports
---------------------
 
 .. table:: Port budgets
    :widths: 30 20 50
@@ -73,9 +212,168 @@ Budgets at the ports
    ========================= =========== =======================================
    Ports                     Budget      Condition outside the block
    ========================= =========== =======================================
-   in_*, in_ready            3.2 ns      of 8 ns, driven by sg13g2_buf_2, 20 fF
-   out_*, out_ready          3.6 ns      of 8 ns, sg13g2_buf_2, 20 fF
-   tms, tdi, tdo             18 ns       of 40 ns from the falling edge, 50 fF
-   scan_en, scan_in,         18 ns       of 40 ns in shift, 50 fF
-   scan_out
+   ``in_*``, ``in_ready``    3.2 ns      of 8 ns, driven by sg13g2_buf_2, 20 fF
+   ``out_*``, ``out_ready``  3.6 ns      of 8 ns, driven by sg13g2_buf_2, 20 fF
+   ``tms``, ``tdi``          18 ns       of 40 ns from the falling edge of
+                                         ``tck``, driven by sg13g2_buf_2
+   ``tdo``                   18 ns       of 40 ns before the rising edge of
+                                         ``tck``, 50 fF
+   ``scan_en``, ``scan_in``  18 ns       of 40 ns in shift, driven by
+                                         sg13g2_buf_2
+   ``scan_out``              18 ns       of 40 ns in shift, 50 fF
    ========================= =========== =======================================
+
+Hold is checked with no external delay. ``rst_n`` and ``trst_n`` are
+asynchronous, and only their delay inside the block is bounded, to 8 ns.
+Outside shift, ``scan_en`` and ``scan_in`` must be held low.
+
+TAP chaining
+------------
+
+The TAP is meant to be chained with the chip's other TAPs. ``tdi`` and
+``tms`` are sampled on the rising edge of ``tck`` and must be launched on the
+falling edge by the upstream TAP or the tester. ``tdo`` changes on the
+falling edge and is valid 2 ns after it at the pin. The block has no boundary
+register. The hardened block reads IDCODE 32'h15A4D001, whose manufacturer
+field is 0. The ``IDCODE`` parameter of the top module sets another value, but
+only through a new synthesis and layout.
+
+Test
+----
+
+Every test mode is selected through the TAP. The instruction register has 4
+bits and shifts least significant bit first.
+
+.. table:: Modes as set through MODE (IR 0010)
+   :widths: 14 12 16 16 42
+
+   ========= ======= ========== =========== ====================================
+   Mode      MODE    ``clk``    ``scan_en`` Use
+   ========= ======= ========== =========== ====================================
+   func      00      8 ns       0           normal operation, after ``trst_n``
+   shift     01      40 ns      1           scan load and unload
+   capture   01      8 ns       0           scan capture
+   bist      10      8 ns       0           memory BIST, core held in reset
+   ========= ======= ========== =========== ====================================
+
+The TAP itself is reachable in every mode, and the fifth timing mode, tap,
+covers TAP access while the mode bits change. While ``test_mode`` or
+``bist_mode`` is set the streams carry no meaning, so the source must hold
+``in_valid`` low, and the sink ``out_ready`` low, until the fifth ``clk``
+edge after the mode returns to func.
+
+Scan
+~~~~
+
+A scan session runs as follows.
+
+1. With ``rst_n`` high, load IR with MODE (0010) and DR with 01.
+2. Let ``clk`` run for 8 cycles, as the shift simulation does, before
+   ``scan_en`` rises, so that ``test_mode`` has passed its synchronizer and
+   the local copies.
+3. Shift with ``scan_en`` high and ``clk`` at 40 ns. The longest chain has
+   670 flops, so a load takes 670 cycles (26.8 us).
+4. Capture with ``scan_en`` low and one or more ``clk`` pulses at 8 ns.
+5. Unload each response while the next pattern is loaded.
+6. End the session with ``trst_n`` asserted for at least three ``tck``
+   cycles, which also returns the mode to func.
+
+``scan_en`` and ``scan_in`` are timed only in shift, against a 40 ns cycle.
+The first capture edge must therefore follow the last shift edge by at least
+40 ns, and the first shift edge must follow the last capture edge by as much.
+``rst_n`` must stay high through shift and capture, because in ``test_mode``
+it reaches every ``clk`` flop directly. ``scan_out`` is low whenever
+``scan_en`` is low, so the chains of several blocks can be joined outside.
+The macros stay disabled throughout ``test_mode`` and their read-data
+registers hold, so no macro output reaches a chain.
+
+Scan shifting loads the BIST controller, the collars' fail bits and the
+``clk`` ends of the start and done toggles. The ``trst_n`` of step 6 is
+therefore required before BIST is run or its status is read.
+
+Chain order
+~~~~~~~~~~~
+
+The 16 chains are stitched by placement and hold 10,706 scan flops. The
+other 149 registers of the block are kept off the chains. They include the TAP
+registers in ``tck``, the synchronizers, and the local copies of
+``test_mode`` and the port control registers beside the macros. The table
+below is generated by ``scripts/chain_table.py`` from the chain file of
+stitching (``build/pnr/scan_chains.txt``) and the placement::
+
+    python3 scripts/chain_table.py --chains build/pnr/scan_chains.txt \
+      --def build/pnr/4_place.def --lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+      --lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef --out doc/scan_chains.inc
+
+The bands are those of the floorplan in :doc:`spec`, listed from south to
+north wherever a flop or latch of the chain is placed. The zones of the lockup
+latches are those of stitching. The south zone reaches up to the middle of
+bank row S, the north zone down to the middle of bank row N, and the west
+and east ends lie beyond the ends of the bank rows. The full order, flop by
+flop, is the hand-off file of ``make handoff-chains``.
+
+.. include:: scan_chains.inc
+
+Memory BIST
+~~~~~~~~~~~
+
+A BIST run tests all 16 macros in parallel with March C- at 125 MHz.
+
+1. Make sure that ``trst_n`` has been asserted since power-up and since the
+   last scan session.
+2. Load IR with MODE (0010) and DR with 10. The core is then held in reset
+   and ``in_ready`` and ``out_valid`` are low from the third ``clk`` edge.
+3. Load IR with BIST_START (0011) and DR with 1. This must follow the MODE
+   update by at least two ``tck`` cycles, which an ordinary IR and DR scan
+   always gives.
+4. Load IR with BIST_STATUS (0100) and repeat one-bit DR scans until bit 0
+   (done) reads 1.
+5. Read all 17 bits of BIST_STATUS. A pass reads 17'h00001.
+6. Load IR with MODE and DR with 00 to return to func. The core then gets a
+   reset of two cycles.
+
+In the testbench (``test=bist``) done was seen 5,181 ``clk`` cycles after the
+BIST_START update, against the target of 6,000. The figure counts up to the
+poll that read done, so the run itself is a little shorter. A tester that
+waits instead of polling should wait at least 6,000 ``clk`` cycles and then
+read the whole status, whose done bit shows whether the run had ended. BIST
+also passed in the gate-level runs of the synthesized and final netlists.
+
+.. table:: BIST_STATUS
+   :widths: 20 80
+
+   ============ ===============================================================
+   Bits         Meaning
+   ============ ===============================================================
+   0            done
+   1 to 8       fail bits of grid banks B0 to B7
+   9 to 16      fail bits of store macros S0 to S7
+   ============ ===============================================================
+
+A run requested outside ``bist`` mode, or during which ``bist_mode`` falls or
+``test_mode`` rises, ends at once with every fail bit set, so an interrupted
+run never reads as a pass.
+
+Open items and estimates
+------------------------
+
+- The block is not signed off. The mutant score is 24 of 30 (80%) against
+  85%, and no whole sign-off run has been made with the rewritten fault
+  patch.
+- Power, IR drop and scan shift power are estimates, and the IR drop leaves
+  out the chip's grid up to the taps (see Supply taps and IR drop).
+- The hand-off views and their check are new. Their file names may change,
+  and no figure of them (model timing against the block, LEF against the
+  layout) has been measured yet.
+- The macro's ``A_MEN`` behind its enable gate, which is held low in
+  ``test_mode``, and the path from ``A_DOUT`` into the read-data registers
+  are covered by the functional tests alone, not by scan.
+- DRC ran without the kit's extra rules and without density checks, and
+  the SRAMs are checked as black boxes.
+- The equivalence proofs compare the netlists with ``scan_en`` at 0, and
+  the chains are checked by the shift simulation (``make scanshift``).
+- A chain of two TAPs has not been simulated, because the testbench has only
+  this block.
+- The chain table was generated from the chain file of a placement rerun of
+  the same RTL. Every link of that file is present in the signed-off final
+  DEF.

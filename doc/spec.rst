@@ -503,3 +503,64 @@ Budgets
 TDI and TMS are launched by the upstream TAP or the tester on the falling edge
 of TCK, so their 18 ns count from that edge and leave 2 ns to the first flop,
 which therefore sits at its pin, as does the TDO flop.
+
+Size
+~~~~
+
+The block was planned at about 105,000 cells at LANES = 4, the top of its
+range, with 12,000 cells for each butterfly lane. Each lane synthesizes to
+about 6,300 cells, and the block comes to 85,162 cells, 19% under the plan.
+The planned size is therefore corrected to about 85,000 cells at LANES = 4.
+Nothing was added to the design to reach the earlier figure and nothing was
+cut from it. The target row of the README keeps the figure of the
+requirements, about 105,000 cells.
+
+.. table:: Size by unit at LANES = 4, macros not counted
+   :widths: 28 12 12 12 12 14
+
+   ========================== ========= ======== ========= ========= ==========
+   Unit                       Planned   Cells    Without   Registers Area
+                                                 buffers             (um2)
+   ========================== ========= ======== ========= ========= ==========
+   ingress                    20,000    22,323   21,654    2,581     314,968
+   spectrum store             1,500     1,439    1,226     550       34,808
+   grid loader                3,000     6,014    5,361     1,505     120,048
+   search control                       17       17        5         348
+   pass sequencer             2,500     812      801       293       19,233
+   bank array                 10,000    3,683    3,315     1,176     83,028
+   read crossbar                        4,049    3,403     384       57,570
+   write crossbar                       4,083    3,571     309       49,231
+   butterfly lane 0           12,000    6,304    6,151     458       78,191
+   butterfly lane 1           12,000    6,273    6,124     458       78,284
+   butterfly lane 2           12,000    6,251    6,105     458       77,773
+   butterfly lane 3           12,000    6,257    6,149     458       77,837
+   grid engine borders                  1,455    1,352     0         8,283
+   peak unit                  12,000    15,051   14,847    1,264     191,282
+   egress                     1,000     1,730    1,542     426       32,921
+   BIST controller            4,000     162      162       37        3,003
+   BIST collars (16)                    1,724    1,645     392       32,078
+   TAP                        1,500     260      254       83        5,562
+   test control and top level           122      72        18        1,725
+   total, units kept          103,500   88,009   83,751    10,855    1,266,173
+   flat synthesis                       85,162   81,687    10,855    1,245,292
+   ========================== ========= ======== ========= ========= ==========
+
+The ingress row contains the packet parser, the configuration sets, both
+point rotators and the channel accumulator. The plan counted the crossbars
+with the bank array, the collars with the BIST controller and test control
+with the TAP. The lanes together are 25,085 cells against 48,000 planned,
+while the loader and the peak unit came out larger than planned.
+
+The unit rows come from ``make synth-units``, which synthesizes the RTL with
+the unit modules kept as hierarchy and counts every cell by its instance path
+into ``build/synth/units/unit_cells.txt``. The flat row is ``make synth``,
+whose netlist the layout takes and whose count the sign-off records as
+``synth_cells``. Both runs are of the RTL at ``a169319`` with the same
+libraries, constraints and register rules. Logic is not optimized across
+kept borders, and the grid engine level alone holds 1,352 inverters and 103
+buffers between its kept modules. The kept-hierarchy total is therefore 2,847
+cells (3.3%) above the flat one, 2,064 cells (2.5%) without buffers and 1.7%
+in area, with the same 10,855 registers. Test control is left flat in that
+run, because the constraints set the mode bits on its synchronizer pins by
+their flat names, so its cells are counted with the port buffers and ties of
+the top level.
