@@ -277,7 +277,42 @@ def full_scale_case(rng):
         points_q[0, :] = 32767
         points_i[1, :] = -32768
         points_q[1, :] = -32768
-    return config_packet(config) + dataset_packets(spectra)
+    beats = config_packet(config) + dataset_packets(spectra)
+    return beats + lone_scale_datasets(rng)
+
+
+# one visibility beyond 2^14 on each bin position of a loader group, in I and in Q
+def lone_scale_datasets(rng):
+    pairs = []
+    for position in range(8):
+        groups = rng.sample(range(model.BINS // 8), 2)
+        pairs.append([8 * group + position for group in groups])
+    slots = [slot for pair in pairs for slot in pair]
+    rng.shuffle(slots)
+    config = identity_configuration(slots, 1)
+
+    beats = config_packet(config)
+    for number in range(16):
+        position = number % 8
+        part = number // 8
+        channel = slots.index(pairs[position][part])
+        spectra = fringe_spectra(rng, config, rng.uniform(-60, 60), 0.0, 3000, 800)
+        points = spectra[0][part]
+        points[channel, :] = rng.choice((-1, 1)) * rng.randrange(17000, 30000)
+        check_lone_scale(config, spectra, channel, part)
+        beats += dataset_packets(spectra)
+    return beats
+
+
+def check_lone_scale(config, spectra, channel, part):
+    ingress = model.receive(config_packet(config) + dataset_packets(spectra))
+    grid = list(model.load_grid(ingress.completed[-1]))
+    if model.block_shift(*grid) != 2:
+        raise RuntimeError(f"lone value of channel {channel} does not give the shift of 2")
+    grid[part] = grid[part].copy()
+    grid[part][0, config.slots[channel]] = 0
+    if model.block_shift(*grid) == 2:
+        raise RuntimeError(f"channel {channel} is not the only visibility beyond 2^14")
 
 
 def error_saturation_case(rng):
