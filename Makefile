@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF = signoff run -j $(SIGNOFF_JOBS) signoff/pandeirox_mbd.toml
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench mutants coverage scan-shift-power floorplan place cts route gds early check-floorplan picture final-picture check clean layout-check
+.PHONY: all model bench mutants coverage scan-shift-power floorplan place cts route gds early check-floorplan picture place-units final-picture check clean layout-check
 
 all: place
 
@@ -71,8 +71,17 @@ layout-check: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
 picture: $(PNR_DIR)/4_place.def scripts/layout_picture.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	LAYOUT_DEF=$(PNR_DIR)/4_place.def LAYOUT_PNG=$(abspath $(PNR_DIR)/4_place.png) QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(PNR_DIR)/4_place.def LAYOUT_PNG=$(abspath $(PNR_DIR)/4_place_cells.png) \
+	  LAYOUT_GRID=$(abspath $(PNR_DIR)/4_place_grid.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+	convert \( $(PNR_DIR)/4_place_cells.png -modulate 100,45 \) \( $(PNR_DIR)/4_place_grid.png -transparent black \) \
+	  -composite -alpha off PNG8:$(PNR_DIR)/4_place.png
+
+# cells coloured by unit, with the crossbar and lane wire lengths as placed
+place-units: $(PNR_DIR)/4_place.def scripts/placement_units.py
+	@mkdir -p $(PNR_DIR)/reports
+	openroad -python -exit scripts/placement_units.py --def $(PNR_DIR)/4_place.def --png $(abspath $(PNR_DIR)/4_place_units.png) \
+	  --units $(PNR_DIR)/reports/4_place_units.tsv > $(PNR_DIR)/reports/4_place_units.txt
 
 # What CI runs on every landing. The targets are independent but for the layout chain, so CI runs them
 # side by side with make -j 3, each at a pinned thread count (PNR_THREADS, SIGNOFF_JOBS, the simulator's 4).
@@ -152,7 +161,13 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(PNR_DIR)/gds/sg13g2.lyt) -rd layer_map=$(GDS_LAYERS)/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
 
+# the trunk is drawn in highlight group 2 (#64fa96), which is picked out, turned yellow and widened a pixel
 final-picture: $(PNR_DIR)/final.def scripts/layout_picture.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(abspath $(PNR_DIR)/final.png) QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(PNR_DIR)/final.def LAYOUT_PNG=$(abspath $(PNR_DIR)/final_cells.png) \
+	  LAYOUT_GRID=$(abspath $(PNR_DIR)/final_grid.png) LAYOUT_CLOCK=$(abspath $(PNR_DIR)/final_clock.png) \
+	  LAYOUT_HIGHLIGHT='clk clock_trunk clock_spine* clock_tap*' QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
+	convert \( $(PNR_DIR)/final_cells.png -modulate 100,45 \) \( $(PNR_DIR)/final_grid.png -transparent black \) -composite \
+	  \( $(PNR_DIR)/final_clock.png -fuzz 12% -fill black +opaque '#64fa96' -fill '#ffee33' -opaque '#64fa96' \
+	  -morphology Dilate Square:1 -transparent black \) -composite -alpha off PNG8:$(PNR_DIR)/final.png

@@ -41,8 +41,8 @@ Power and IR drop rest on the SRAMs' Liberty views and are estimates.
 ## Building
 
 The tools the project needs are the synthesizer, the place-and-route tool, the
-simulator and the equivalence checker named in `tools/README.rst`, OpenROAD
-and KLayout for pictures, Python 3 with NumPy and pytest, and the machine's
+simulator and the equivalence checker named in `tools/README.rst`, OpenROAD,
+KLayout and ImageMagick for pictures, Python 3 with NumPy and pytest, and the machine's
 `signoff` command, which is the project's sign-off. `make -j 3 check` runs
 what CI runs, three targets side by side. `make signoff` rebuilds the block to
 GDS, runs the whole sign-off command and the project's own checks beside it,
