@@ -83,10 +83,26 @@ place-units: $(PNR_DIR)/4_place.def scripts/placement_units.py
 	openroad -python -exit scripts/placement_units.py --def $(PNR_DIR)/4_place.def --png $(abspath $(PNR_DIR)/4_place_units.png) \
 	  --units $(PNR_DIR)/reports/4_place_units.tsv > $(PNR_DIR)/reports/4_place_units.txt
 
-# What CI runs on every landing. The targets are independent but for the layout chain, so CI runs them
-# side by side with make -j 3, each at a pinned thread count (PNR_THREADS, SIGNOFF_JOBS, the simulator's 4).
-# The layout chain is listed first, because it is the longest.
-check: layout-check check-hold-buffers place early check-floorplan check-chains scanshift equivalence mutants coverage bench model fourstate probes
+# What CI runs on every landing, in two sides run at once: the layout chain with the checks that hang on
+# it, and the checks that need only the sources. Each side has its own job slots, so the layout chain,
+# the longest, never waits for a free slot. Thread counts are pinned (PNR_THREADS, SIGNOFF_JOBS, the
+# simulator's 4).
+CHECK_LAYOUT = layout-check check-hold-buffers place early check-floorplan check-chains scanshift equivalence
+CHECK_SOURCES = mutants coverage bench model fourstate probes
+
+.PHONY: check-layout check-sources
+
+check:
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 check-sources > build/check-sources.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory -j 2 check-layout || status=1; \
+	wait $$sources || { echo "check-sources failed"; status=1; }; \
+	cat build/check-sources.log; exit $$status
+
+check-layout: $(CHECK_LAYOUT)
+
+check-sources: $(CHECK_SOURCES)
 
 # Sign-off of the whole block: the layout from the netlist to GDS with its ECO stage, the whole sign-off
 # command, and beside it the project's own checks. Every check runs even after a failure, and the target

@@ -43,8 +43,8 @@ Power and IR drop rest on the SRAMs' Liberty views and are estimates.
 The tools the project needs are the synthesizer, the place-and-route tool, the
 simulator and the equivalence checker named in `tools/README.rst`, OpenROAD,
 KLayout and ImageMagick for pictures, Python 3 with NumPy and pytest, and the machine's
-`signoff` command, which is the project's sign-off. `make -j 3 check` runs
-what CI runs, three targets side by side. `make signoff` rebuilds the block to
+`signoff` command, which is the project's sign-off. `make check` runs
+what CI runs, the layout chain beside the checks that need only the sources. `make signoff` rebuilds the block to
 GDS, runs the whole sign-off command and the project's own checks beside it,
 and fails when any of them fails.
 
