@@ -8,6 +8,11 @@ HANDOFF_SHELL = laypnr -exit -no_splash -threads 4
 HANDOFF_LAYOUT = $(HANDOFF_PNR_DIR)/final.odb
 HANDOFF_COMMON = scripts/handoff_common.tcl flow/lib/common.tcl $(BLOCK_SETUP)
 HANDOFF_SPEF = $(HANDOFF_DIR)/pandeirox_mbd.spef
+HANDOFF_SPEF_MAX = $(HANDOFF_DIR)/pandeirox_mbd_max.spef
+HANDOFF_SPEF_MIN = $(HANDOFF_DIR)/pandeirox_mbd_min.spef
+HANDOFF_SPEF_slow = $(HANDOFF_SPEF_MAX)
+HANDOFF_SPEF_typ = $(HANDOFF_SPEF)
+HANDOFF_SPEF_fast = $(HANDOFF_SPEF_MIN)
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/pandeirox_mbd.v $(HANDOFF_DIR)/pandeirox_mbd_physical.v
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/pandeirox_mbd_$(mode).sdc)
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pandeirox_mbd_$(corner).lib)
@@ -51,12 +56,19 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_LAYOUT) scripts/handoff_netlist.tcl $(HANDOFF_C
 	$(call handoff_session,scripts/handoff_netlist.tcl,,netlist)
 
 # The kit has one calibrated RC corner, its reference extraction rules. Its open-tool min and max sets
-# are far from that one in capacitance, so no max or min RC is handed off: this nominal SPEF serves the
-# slow, typical and fast corners alike.
-handoff-spef: $(HANDOFF_SPEF)
+# are far from that one in capacitance, so the nominal extraction is the typical view, and the sign-off's
+# own reading of the nominal rules gives the others: max RC at slow with 1.12 times every capacitance,
+# min RC at fast with 0.88 times, resistance unchanged.
+handoff-spef: $(HANDOFF_SPEF) $(HANDOFF_SPEF_MAX) $(HANDOFF_SPEF_MIN)
 
 $(HANDOFF_SPEF): $(HANDOFF_LAYOUT) scripts/handoff_spef.tcl $(HANDOFF_COMMON)
 	$(call handoff_session,scripts/handoff_spef.tcl,,spef)
+
+$(HANDOFF_SPEF_MAX): $(HANDOFF_SPEF) scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $@ --factor 1.12
+
+$(HANDOFF_SPEF_MIN): $(HANDOFF_SPEF) scripts/scale_spef.py
+	python3 scripts/scale_spef.py $< $@ --factor 0.88
 
 handoff-sdc: $(HANDOFF_SDC)
 
@@ -66,8 +78,13 @@ $(HANDOFF_DIR)/sdc/pandeirox_mbd_%.sdc: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(CONS
 # one session per corner, because a model written with several corners loaded takes the slow delays
 handoff-liberty: $(HANDOFF_LIBERTY)
 
-$(HANDOFF_DIR)/pandeirox_mbd_%.lib: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_DIR)/sdc/pandeirox_mbd_func.sdc scripts/handoff_liberty.tcl $(HANDOFF_COMMON)
-	$(call handoff_session,scripts/handoff_liberty.tcl,HANDOFF_CORNER=$*,liberty_$*)
+# each corner's model from that corner's parasitics
+define handoff_liberty_rule
+$(HANDOFF_DIR)/pandeirox_mbd_$(1).lib: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF_$(1)) $(HANDOFF_DIR)/sdc/pandeirox_mbd_func.sdc scripts/handoff_liberty.tcl $(HANDOFF_COMMON)
+	$$(call handoff_session,scripts/handoff_liberty.tcl,HANDOFF_CORNER=$(1) HANDOFF_SPEF_FILE=$(abspath $(HANDOFF_SPEF_$(1))),liberty_$(1))
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner))))
 
 handoff-chains: $(HANDOFF_DIR)/pandeirox_mbd_chains.txt
 
@@ -79,8 +96,8 @@ handoff-check:
 	@status=0; for check in timing lef sdc; do $(MAKE) --no-print-directory handoff-check-$$check || status=1; done; exit $$status
 
 # worst port slack flat and through the slow model, each side in a session of its own
-$(HANDOFF_DIR)/work/ports_%.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/pandeirox_mbd_slow.lib scripts/handoff_port_slack.tcl $(HANDOFF_COMMON)
-	$(call handoff_session,scripts/handoff_port_slack.tcl,HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_SIDE=$(word 2,$(subst _, ,$*)),ports_$*)
+$(HANDOFF_DIR)/work/ports_%.txt: $(HANDOFF_NETLISTS) $(HANDOFF_SPEF_MAX) $(HANDOFF_SDC) $(HANDOFF_DIR)/pandeirox_mbd_slow.lib scripts/handoff_port_slack.tcl $(HANDOFF_COMMON)
+	$(call handoff_session,scripts/handoff_port_slack.tcl,HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_SIDE=$(word 2,$(subst _, ,$*)) HANDOFF_SPEF_FILE=$(abspath $(HANDOFF_SPEF_MAX)),ports_$*)
 
 handoff-check-timing: $(foreach mode,$(HANDOFF_COMPARE_MODES),$(HANDOFF_DIR)/work/ports_$(mode)_flat.txt $(HANDOFF_DIR)/work/ports_$(mode)_model.txt) scripts/check_handoff_timing.tcl
 	@mkdir -p $(HANDOFF_DIR)/reports
