@@ -8,6 +8,9 @@ file mkdir $work_dir
 
 # views
 set spef_file $handoff_dir/$top.spef
+if {[info exists ::env(HANDOFF_SPEF_FILE)] && $::env(HANDOFF_SPEF_FILE) ne ""} {
+  set spef_file [file normalize $::env(HANDOFF_SPEF_FILE)]
+}
 set netlist_file $handoff_dir/$top.v
 set physical_netlist_file $handoff_dir/${top}_physical.v
 set lef_file $handoff_dir/$top.lef
