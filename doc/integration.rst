@@ -8,14 +8,14 @@ strip between the cross-correlator array on its south edge and the host
 interface on its north edge. Ports, registers and the TAP instruction map are
 given in :doc:`interface`, and the function, floorplan and clocking in
 :doc:`spec`. Every figure below comes from the layout of the RTL at
-``a169319`` and its whole sign-off run (``runs/2026-12-23-signoff.rst``)
-unless another run is named.
+``a169319`` and its whole sign-off run from a clean checkout (``make
+signoff``, ``runs/2026-12-23-make-signoff.rst``) unless another run is named.
 
-That run ended in SIGNOFF FAIL, so the block is not signed off. The mutant
-score was 80% against the 85% required and is listed in ``signoff/pending``.
-The faults check failed because one of its patches no longer applied. With
-the patch rewritten it passes when run alone, but no whole run has been made
-since. Timing, power grid, IR drop, DRC, LVS and the gate-level runs passed.
+That run ended in SIGNOFF OPEN, so the block is not signed off. Every check
+passed but the mutant check, which caught 25 of 30 mutants against the 26
+required and is listed in ``signoff/pending``. Timing in every mode, power
+grid, IR drop, DRC, LVS, the faults and the gate-level runs passed, and so
+did the project's own checks.
 
 Hand-off views
 --------------
@@ -37,8 +37,8 @@ is committed. Each view also has a target of its own.
                         corners
    ``handoff-netlist``  final Verilog netlist, with and without the physical-only
                         cells (fill, decap, antenna diodes)
-   ``handoff-spef``     parasitics of the routed block in SPEF, one nominal
-                        extraction used at every corner
+   ``handoff-spef``     parasitics of the routed block in SPEF: nominal, and
+                        maximum and minimum RC scaled from it
    ``handoff-sdc``      standalone SDC of each mode (func, shift, capture, bist,
                         tap)
    ``handoff-chains``   scan chain order, read from the final database
@@ -65,15 +65,20 @@ present. They may still change.
                                          ``pandeirox_mbd_fast.lib``
    netlist without physical-only cells   ``pandeirox_mbd.v``
    netlist with physical-only cells      ``pandeirox_mbd_physical.v``
-   SPEF                                  ``pandeirox_mbd.spef``
+   SPEF, nominal (typical)               ``pandeirox_mbd.spef``
+   SPEF, maximum RC (slow)               ``pandeirox_mbd_max.spef``
+   SPEF, minimum RC (fast)               ``pandeirox_mbd_min.spef``
    SDC                                   ``sdc/pandeirox_mbd_MODE.sdc``
    chain order                           ``pandeirox_mbd_chains.txt``
    ===================================== =====================================
 
 The corners of the Liberty views are slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C, with the SRAMs' fast view at -55 C). The kit
-has one calibrated set of extraction rules, so the SPEF has no minimum or
-maximum RC variant.
+has one calibrated set of extraction rules, which gives the nominal SPEF. The
+sign-off times its slow corner with 1.12 times that capacitance and its fast
+corner with 0.88 times, so the maximum and minimum RC views are the nominal
+one with every capacitance scaled by those factors, and each corner's Liberty
+model is written from its own view. They are derived, not extracted.
 
 Placement in the chip
 ---------------------
@@ -357,19 +362,26 @@ run never reads as a pass.
 Open items and estimates
 ------------------------
 
-- The block is not signed off. The mutant score is 24 of 30 (80%) against
-  85%, and no whole sign-off run has been made with the rewritten fault
-  patch.
+- The block is not signed off. The mutant score is 25 of 30 (83%) against
+  85%. The five survivors change no port under this specification
+  (``runs/2026-12-23-mutants.rst``).
+- BIST compares only the reads that each collar's own enable register issued.
+  A collar enable register stuck low, or its net to the macro's BIST enable,
+  would let BIST pass without reading that macro (control mutant 111 of the
+  sign-off run). Whether scan observes that net at the macro pin was not
+  checked.
 - Power, IR drop and scan shift power are estimates, and the IR drop leaves
   out the chip's grid up to the taps (see Supply taps and IR drop).
-- The hand-off views and their check are new. Their file names may change,
-  and no figure of them (model timing against the block, LEF against the
-  layout) has been measured yet.
+- The maximum and minimum RC views are scaled from the nominal extraction.
+  The Liberty models leave out port wire resistance, which makes them up to
+  0.09 ns pessimistic for setup on the long ingress nets
+  (``runs/2026-12-23-handoff.rst``).
 - The macro's ``A_MEN`` behind its enable gate, which is held low in
   ``test_mode``, and the path from ``A_DOUT`` into the read-data registers
   are covered by the functional tests alone, not by scan.
-- DRC ran without the kit's extra rules and without density checks, and
-  the SRAMs are checked as black boxes.
+- The sign-off DRC ran without the kit's extra rules and without density
+  checks, and the SRAMs are checked as black boxes. The extra rules were run
+  apart on the final GDS (``runs/2026-12-23-extra-drc.rst``).
 - The equivalence proofs compare the netlists with ``scan_en`` at 0, and
   the chains are checked by the shift simulation (``make scanshift``).
 - A chain of two TAPs has not been simulated, because the testbench has only

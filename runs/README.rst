@@ -21,6 +21,7 @@ stage did not produce the figure.
    synthesis 3  ``a169319`` synthesis  +0.01    0        \-        \-       \-     1.245 (85,178 cells)
    placement 3  ``a169319`` placement  -0.08    -0.13    -0.62     \-       \-     1.544
    route 3      ``a169319`` final      +0.29    0        +0.05     0        0      1.614
+   make signoff ``0576c5e`` sign-off   +0.122   0        +0.070    0        0      1.614 (all modes)
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
@@ -31,7 +32,9 @@ sign-off row is the sign-off command's own func figures on its extraction;
 capture and tap fail there (``2026-12-22-signoff.rst``). From trial 2 on, the
 flow repairs every mode, and the routed slack and hold are the worst over the
 five modes. The whole sign-off run of ``a169319`` is in
-``2026-12-23-signoff.rst`` and ``signoff.csv``.
+``2026-12-23-signoff.rst``. The make signoff row is the sign-off command's own
+worst figures over every mode and corner, from a clean checkout of
+``0576c5e`` (RTL ``a169319``), recorded in ``signoff.csv``.
 
 .. table:: Records
    :widths: 40 60
@@ -53,4 +56,13 @@ five modes. The whole sign-off run of ``a169319`` is in
    ``2026-12-23-mode-repair.rst``       repair in every mode, local test-mode
                                         registers, hold margin
    ``2026-12-23-signoff.rst``           RTL freeze at ``a169319``, the whole run
+   ``2026-12-23-mutants.rst``           a case for the loader's scale term, and why
+                                        the other survivors reach no port
+   ``2026-12-23-placement-units.rst``   units at the row ends, crossbar wires as
+                                        placed, lane regions not taken
+   ``2026-12-23-make-signoff.rst``      whole sign-off from a clean checkout, worst
+                                        paths of every mode
+   ``2026-12-23-handoff.rst``           hand-off views against the block
+   ``2026-12-23-release.rst``           release 1.0, CI time, the kit's extra
+                                        DRC rules
    ==================================== ============================================

@@ -1,0 +1,100 @@
+Hand-off views against the block
+================================
+
+``make handoff`` wrote every hand-off view of the routed block of the RTL at
+``a169319`` (flow and scripts at ``0576c5e``, the clean clone of the whole
+sign-off run in ``2026-12-23-make-signoff.rst``), and ``make
+handoff-check`` compared them with the block. Both took 178 s together at
+four threads. Every check passed.
+
+.. table:: Views
+   :widths: 30 70
+
+   ========================== ======================================================
+   View                       Contents
+   ========================== ======================================================
+   database, DEF, GDS         copies of the routed database as signed off
+   LEF                        outline, 143 signal pins, obstructions on Metal1 to
+                              Metal5, six TopMetal1 pins per supply on the edge
+                              trunks, each over one tap point
+   Liberty                    slow, typical and fast models, each written in a
+                              session of its own from the routed netlist and its
+                              parasitics, from the func constraints without
+                              driving cells and with the scan ports free
+   netlist                    with and without fill, decap and antenna cells
+   SPEF                       one nominal extraction
+   SDC                        one standalone file for each of the five modes
+   chain order                16 chains, 10,706 flops in shift order, 13 lockups
+   ========================== ======================================================
+
+The clock-to-output of ``out_valid`` is 3.25, 2.11 and 1.46 ns in the slow,
+typical and fast models, so the corners are distinct. The kit has one
+calibrated set of extraction rules, so the SPEF has no maximum or minimum RC
+variant, and the same SPEF serves every corner. A maximum-RC view at slow and
+a minimum-RC view at fast are therefore not handed off.
+
+Model against flat timing
+-------------------------
+
+The block was timed once through its slow model in its place, with the ports
+driven and loaded as the constraints say, and once flat from the routed
+netlist and SPEF, in func and shift. Port delays count from the clock port on
+both sides, because the model has no register pin to count from, so these
+slacks are not sign-off slacks. A difference between the sides is the
+difference of the port's arc. The tolerance is 0.05 ns plus 0.25 ns per pF on
+the port's net::
+
+    timing compare: all 490 judged rows within tolerance
+
+.. table:: Largest differences (ns)
+   :widths: 10 16 12 12 12 12 12
+
+   ====== ================ ======== ======== ======== ========== =========
+   Mode   Port             Check    Flat     Model    Difference Tolerance
+   ====== ================ ======== ======== ======== ========== =========
+   func   ``in_data[45]``  setup    4.102    4.018    -0.084     0.118
+   func   ``in_data[45]``  hold     -0.905   -0.825   +0.080     0.118
+   func   ``in_data[47]``  setup    3.819    3.749    -0.070     0.124
+   func   ``in_data[31]``  setup    3.562    3.509    -0.053     0.116
+   func   ``out_data[0]``  output   -0.204   -0.207   -0.003     0.055
+   shift  ``scan_in[0]``   setup    22.618   22.621   +0.002     0.051
+   shift  ``scan_out[0]``  output   3.027    3.027    -0.001     0.063
+   ====== ================ ======== ======== ======== ========== =========
+
+The outputs, scan ports and TAP ports agree within 3 ps. The model leaves out
+the following:
+
+- The wire resistance of a port's net, which it carries as one capacitance.
+  On the long ingress nets (0.27 to 0.30 pF) that makes it 0.08 ns
+  pessimistic for setup and as optimistic for hold. The first buffer of
+  ``in_data[45]`` stands far from its pin, and the pin's slew is 0.86 ns.
+- The bounds on ``rst_n`` and ``trst_n``, which count clock latency that an
+  arc from the clock pin cannot carry. These four rows are listed as not
+  judged. In shift, flat timing has ``rst_n`` at every flop's reset 1.61 ns
+  inside its 8 ns bound, through the test-mode bypass, which the func-mode
+  model does not hold.
+- Exceptions with ``-through`` or ``-to``, which bound paths between
+  ``clk`` and ``tck`` and touch no port arc.
+- Every path inside the block.
+
+Abstract and constraints
+------------------------
+
+::
+
+    pass  outline          die 0.0 0.0 4737.6 1202.04, abstract 0.0 0.0 4737.6 1202.04 (um)
+    pass  signal pins      143 pins, each on the database's layer and rectangle
+    pass  supply VDD       6 open pins on the trunks, one at each of 6 sources
+    pass  supply VSS       6 open pins on the trunks, one at each of 6 sources
+
+Each mode's SDC loads in a fresh session with only the hand-off views and the
+kit's libraries, and read back it gives the same 2 clocks and 212 port delays
+(278 in shift).
+
+Each check was seen to fail on an altered view in a scratch folder: 0.2 ns
+added to the ``in_valid`` setup table of the slow model (two misses, in func
+and shift), the LEF's size cut by 10 um and ``in_valid`` moved by 2.4 um
+(``MISS outline`` and ``MISS signal pins``), ``scan_in[3]`` renamed in one
+input delay of the shift SDC (the file loaded with a warning and the read
+back reported the lost delay), and a LEF written before its TopMetal1
+obstructions were cut around the supply pins.
