@@ -143,16 +143,16 @@ release: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	  status=$$?; tail -n 3 build/signoff-release.log; exit $$status
 
 # The kit's extra DRC rules, which the sign-off configuration leaves out because they run on one core for
-# hours at this size. Run by hand on the signed-off GDS, outside CI.
-EXTRA_DRC_DIR = build/extra-drc
+# hours at this size. Run by hand on the signed-off GDS, outside CI. The deck prints each rule's count as it
+# ends, but only to a terminal, so the run is given one to keep rules.log current.
+EXTRA_DRC_DIR ?= build/extra-drc
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
 extra-drc: $(PNR_DIR)/final.gds
 	@mkdir -p $(EXTRA_DRC_DIR)
-	klayout -b -r $(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=$(abspath $<) -rd topcell=pandeirox_mbd \
+	script -f -q -e -c "klayout -b -r $(KIT_DRC)/rule_decks/sg13g2_maximal.drc -rd input=$(abspath $<) -rd topcell=pandeirox_mbd \
 	  -rd report=$(abspath $(EXTRA_DRC_DIR))/maximal.lyrdb -rd log=$(abspath $(EXTRA_DRC_DIR))/maximal.log \
-	  -rd run_mode=deep -rd threads=1 -rd drc_json=$(KIT_DRC)/rule_decks/sg13g2_tech_default.json \
-	  -rd no_recommended=false > $(EXTRA_DRC_DIR)/run.log 2>&1
+	  -rd run_mode=deep -rd threads=1 -rd no_recommended=false" $(EXTRA_DRC_DIR)/rules.log > /dev/null
 	python3 scripts/count_markers.py $(EXTRA_DRC_DIR)/maximal.lyrdb
 
 clean:
