@@ -102,15 +102,15 @@ func, capture, bist and tap modes share their worst setup paths, because
 .. table:: Hold, fast corner (ns), every mode
    :widths: 40 40 8 12
 
-   ================================================== ================================================== ======= =================
-   Start                                              End                                                Slack   Limited by
-   ================================================== ================================================== ======= =================
-   ``u_tap.g_fail_sync[0].u_fail_sync.stage1``         ``u_tap.g_fail_sync[0].u_fail_sync.stage2``         +0.070  clock skew
-   ``u_tap.g_fail_sync[1].u_fail_sync.stage1``         ``u_tap.g_fail_sync[1].u_fail_sync.stage2``         +0.070  clock skew
-   ``u_tap.g_fail_sync[4].u_fail_sync.stage1``         ``u_tap.g_fail_sync[4].u_fail_sync.stage2``         +0.070  clock skew
-   ``u_test_control.u_core_reset_sync.hold1``          ``u_test_control.u_core_reset_sync.hold2``          +0.072  clock skew
-   ``u_test_control.u_core_reset_sync.stage1``         ``u_test_control.u_core_reset_sync.stage2``         +0.074  clock skew
-   ================================================== ================================================== ======= =================
+   =========================================== =========================================== ====== ==========
+   Start                                       End                                         Slack  Limited by
+   =========================================== =========================================== ====== ==========
+   ``u_tap.g_fail_sync[0].u_fail_sync.stage1`` ``u_tap.g_fail_sync[0].u_fail_sync.stage2`` +0.070 clock skew
+   ``u_tap.g_fail_sync[1].u_fail_sync.stage1`` ``u_tap.g_fail_sync[1].u_fail_sync.stage2`` +0.070 clock skew
+   ``u_tap.g_fail_sync[4].u_fail_sync.stage1`` ``u_tap.g_fail_sync[4].u_fail_sync.stage2`` +0.070 clock skew
+   ``u_test_control.u_core_reset_sync.hold1``  ``u_test_control.u_core_reset_sync.hold2``  +0.072 clock skew
+   ``u_test_control.u_core_reset_sync.stage1`` ``u_test_control.u_core_reset_sync.stage2`` +0.074 clock skew
+   =========================================== =========================================== ====== ==========
 
 The loader paths select a channel's word for the grid. The worst one starts
 at a scan flop on the west branch of the clock spine, whose clock-to-output is

@@ -74,7 +74,7 @@ they are.
                                             after the exit, and BIST writes every address first. The read
                                             data registers hold in test mode. The white-box ``observe``
                                             run of ``make probes`` sees both, and does not count.
-   23, bit 10 of ``product_iq + product_qi`` The constant 16384 has no bit below 14, so no carry reaches
+   23, bit 10 of the rotator weight sum     The constant 16384 has no bit below 14, so no carry reaches
    inverted (``rtl/complex_multiplier.sv``, bit 14, and ``sum_q[31:15]`` never depends on bit 10. The
    line 35)                                 mutant is equivalent, but the sign-off proof did not finish
                                             within its time, so it counts as a survivor.
