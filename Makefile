@@ -65,9 +65,15 @@ check-floorplan: $(PNR_DIR)/reports/check_floorplan.txt
 # where a miss that signoff/pending lists still passes, and the final netlist is then proved.
 LAYOUT_CHECKS = constrained,sdc,exceptions,macros,grid,routing,slack
 
+# The proof runs beside the sign-off checks, because each takes about a quarter of an hour.
 layout-check: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
-	$(SIGNOFF) -D synth_dir=$(SYNTH_DIR) -D pnr_dir=$(PNR_DIR) --only $(LAYOUT_CHECKS) --out build/signoff-layout
-	$(MAKE) --no-print-directory layout-equivalence
+	@mkdir -p $(PNR_DIR)/logs
+	@status=0; \
+	$(MAKE) --no-print-directory layout-equivalence > $(PNR_DIR)/logs/layout-equivalence.log 2>&1 & proof=$$!; \
+	$(SIGNOFF) -D synth_dir=$(SYNTH_DIR) -D pnr_dir=$(PNR_DIR) --only $(LAYOUT_CHECKS) --out build/signoff-layout || status=1; \
+	wait $$proof || status=1; \
+	tail -n 4 $(PNR_DIR)/logs/layout-equivalence.log; \
+	exit $$status
 
 picture: $(PNR_DIR)/4_place.def scripts/layout_picture.tcl
 	@mkdir -p $(PNR_DIR)/logs
