@@ -37,7 +37,7 @@ views were made from that routed database (`runs/2026-12-23-release.rst`).
 | hold buffers | under 2% of cell area | 1.11% (2,055 cells) | check-hold-buffers, `0576c5e` |
 | mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open) and 17 of 20 in control | make signoff, `0576c5e` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | make signoff, `0576c5e` |
-| DRC, LVS | clean, no waiver | 0 markers, LVS pass, the kit's extra rules in `runs/2026-12-23-release.rst` | make signoff, `0576c5e` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS pass (the kit's extra rules did not finish) | make signoff, `0576c5e` |
 
 The make signoff run is recorded in `runs/2026-12-23-make-signoff.rst` and
 `runs/signoff.csv`. Power and IR drop rest on the SRAMs' Liberty views and
@@ -69,7 +69,9 @@ Open:
   RTL freeze.
 - The maximum and minimum RC parasitics are the nominal extraction scaled by
   1.12 and 0.88, because the kit has one calibrated rule set.
-- The kit's extra DRC rules: see `runs/2026-12-23-release.rst`.
+- The kit's extra DRC rules did not finish on one core within the session
+  (4.6 hours, still deriving layers), so none of them has judged the layout
+  (`runs/2026-12-23-release.rst`).
 - The block is about 19% under the 105,000 cells of the requirements, because a
   lane synthesizes to about 6,300 cells rather than 12,000. Nothing was added to
   reach the figure.
