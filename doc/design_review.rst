@@ -3,7 +3,14 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone,
 by working concrete cases through it, and a second reading of the plan gave
-R14 to R19. Each finding below gives the
+R14 to R19. The BIST change of release 1.1 was reviewed before its patch was
+written, against the requirements, the specification and the planned change,
+which gave R20 to R29. Its cases without a fault were a BIST start, wait and
+status read on good macros (5,181 cycles, the 256-word macros skipping the
+upper addresses), scan shift and capture across the collar (no new enable path,
+and no macro output reaches a scan flop), and the mode exits with the port
+sequencer's quiet cycles (the first read comes 512 operations into a run, and an
+interrupted run still sets every fail bit). Each finding below gives the
 failing case, its severity, the fix now in :doc:`spec`, and the test or run in
 this repository that covers it. Bench runs are named by their plusargs, as in
 ``design.json``. Items marked open are listed in ``signoff/pending`` or
@@ -100,4 +107,55 @@ this repository that covers it. Bench runs are named by their plusargs, as in
         ``tms`` left the mode bits              register is cleared in         the mode; ``+test=modes``: the core
         set                                     Test-Logic-Reset, however      returns to ``func`` that way
                                                 reached
+   R20  A collar's enable register     serious  1.1: a ``read_due`` register   fault ``eco1_collar_enable_stuck``:
+        (``bist_men``) stuck at 0: the          per collar schedules every     ``+test=bist`` fails (faults check of the
+        macro is never accessed and             compare from the controller's  1.1 sign-off run); mutant draw of the
+        BIST passes, because the                operation                      patched RTL
+        compare was scheduled from the
+        same register (mutant 111)
+   R21  The macro-side BIST enable     serious  already failed in 1.0; in 1.1  fault ``eco1_macro_enable_stuck``:
+        (``A_BIST_MEN``) stuck at 0             the compare no longer depends  ``+test=bist`` fails
+                                                on the collar's enable either
+   R22  A collar's write enable stuck  serious  1.1: reads drive the inverse   fault ``eco1_write_enable_stuck``:
+        at 1: the kit's macro model             of the expected data on        ``+test=bist`` fails
+        writes ``A_BIST_DIN`` on a              ``A_BIST_DIN``, so a write-
+        read with ``A_BIST_WEN`` high           through mismatches
+        and returns it, so every read
+        wrote and returned the
+        expected data and BIST passed
+        (mutant 95)
+   R23  A collar's read enable         serious  1.1: stale output at 0 fails   fault ``eco1_read_enable_stuck`` (stuck at
+        (``bist_ren``) stuck at 0 or            through ``read_due``; at 1,    0): ``+test=bist`` fails; stuck at 1 by
+        at 1 passed BIST in 1.0                 writes drive the inverse and   reasoning and a harness outside this
+                                                the next read fails            repository
+   R24  The compare path stuck at no-  serious  open, present since 1.0: a TAP none yet; listed as open in
+        fail (a byte's compare,                 check run that inverts the     :doc:`integration`
+        ``read_due``,                           expected read data, so that
+        ``read_sampled``,                       every fail bit must rise
+        ``compare``): BIST cannot see
+        it, and scan cannot see the
+        byte compares, which test mode
+        masks
+   R25  A collar's ``bist_data``       minor    none in 1.1; the register is   scan chains (``make scanshift`` shifts
+        register stuck: writes and              on a scan chain and            them); no fault-coverage figure exists for
+        expected data follow it                 ``expected`` captures it       it
+        together, so BIST runs one
+        background and passes
+   R26  In a four-state simulation the minor    open: write the fail bit as    none; the two-state bench and silicon are
+        sticky fail bit takes an                one expression; not taken in   not affected
+        unknown compare as a pass, so           1.1, because it renames the
+        a macro never accessed since            fail registers of the 1.0
+        power-up reads as passing               layout
+   R27  The 1.0 fault patch of the     serious  ported to the patched copy as  faults check of the 1.1 sign-off run
+        BIST write data no longer               ``eco1_bist_broken_bit``
+        applies to the patched wrapper
+   R28  A mutant holding ``read_due``  minor    open, as R24                   mutant run of the 1.1 draw
+        at 0 changes no port, because
+        no bench run has a failing
+        macro
+   R29  The stitcher orders chains by  minor    the ECO links each new flop    ``make eco1-chains``, ``make
+        placement, so a new flop could          directly ahead of its collar's eco1-scanshift``, the hand-off chain order
+        land anywhere in its chain              ``read_sampled``, and the
+                                                chain order is read back from
+                                                the layout
    ==== ============================== ======== ============================== ==========================================

@@ -409,7 +409,19 @@ its inverse on the odd ones, with ``A_BIST_BM`` all ones, compares the read
 data against the same pattern in the following cycle and keeps a sticky fail
 bit. A short between neighbouring data bits therefore reads wrong in every
 March element. The 256-word
-macros skip every operation whose address bit 8 is set. A run takes 5,120
+macros skip every operation whose address bit 8 is set.
+
+Each collar compares every read that the controller schedules for its macro,
+whether or not the macro was enabled. A register of its own (``read_due``),
+loaded from the controller's operation beside the enables, schedules the
+compare, so a macro, an enable register or an enable net that never answers
+leaves a stale output, which fails the next read of the other background.
+During a read the collar drives the inverse of the expected data on
+``A_BIST_DIN``. The macro writes its data inputs whenever its write enable is
+high and then returns them, so a write enable stuck at 1 turns the read into a
+write of wrong data, which mismatches. Release 1.0 compared only the reads that
+the collar's own enable issued, and drove the expected data on reads, so both
+faults passed BIST there. A run takes 5,120
 operations plus a few cycles of pipeline and start-up, within 6,000 core
 cycles. A run that cannot finish (``bist_mode`` low or ``test_mode`` high at
 the start, or either changing during the run) ends at once with every fail bit
