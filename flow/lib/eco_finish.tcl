@@ -38,6 +38,11 @@ if {$setup_miss || $hold_miss} {
     }
   }
   set_dont_touch [get_cells $old_cells]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   global_route -start_incremental
   if {$setup_miss} {
     repair_timing -setup
@@ -50,8 +55,6 @@ if {$setup_miss || $hold_miss} {
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       incr repair_cells
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
     }
   }
   puts "repair cells: $repair_cells"

@@ -203,6 +203,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Every cell that was there is locked from here on, since the repair also moves neighbours to make room.
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # Load repair of the nets that the patch made or gave new loads: the new gates drive trees and macro
 # pins that the old nets fed through buffers. Every other net, and every cell that was there, is held
 # as it is, so the repair can only add buffers.
@@ -236,17 +245,6 @@ foreach inst [$block getInsts] {
 }
 
 # placement of the new cells alone
-set held {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] >= 0} {
-    continue
-  }
-  set status [$inst getPlacementStatus]
-  if {$status eq "PLACED"} {
-    lappend held $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
