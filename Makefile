@@ -90,16 +90,20 @@ place-units: $(PNR_DIR)/4_place.def scripts/placement_units.py
 	  --units $(PNR_DIR)/reports/4_place_units.tsv > $(PNR_DIR)/reports/4_place_units.txt
 
 # What CI runs on every landing, in two sides run at once: the layout chain with the checks that hang on
-# it, and the checks that need only the sources. Each side has its own job slots, so the layout chain,
+# it and the release 1.1 ECO through detailed routing, and the checks that need only the sources, with the
+# ECO configuration's lock, design and bench and the proof of mutant 23. The patched copy of the sources
+# is made first, because both sides read it. Each side has its own job slots, so the layout chain,
 # the longest, never waits for a free slot. Thread counts are pinned (PNR_THREADS, SIGNOFF_JOBS, the
 # simulator's 4).
-CHECK_LAYOUT = layout-check check-hold-buffers place early check-floorplan check-chains scanshift equivalence
-CHECK_SOURCES = mutants coverage bench model fourstate probes
+CHECK_LAYOUT = layout-check check-hold-buffers place early check-floorplan check-chains scanshift equivalence \
+  build/eco1/pnr/2_route.odb
+CHECK_SOURCES = mutants coverage bench model fourstate probes eco1-bench mutant-proof mutant-proof-control
 
 .PHONY: check-layout check-sources
 
 check:
 	@mkdir -p build
+	@$(MAKE) --no-print-directory eco1-src
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 check-sources > build/check-sources.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory -j 2 check-layout || status=1; \
@@ -110,17 +114,22 @@ check-layout: $(CHECK_LAYOUT)
 
 check-sources: $(CHECK_SOURCES)
 
-# Sign-off of the whole block: the layout from the netlist to GDS with its ECO stage, the whole sign-off
-# command, and beside it the project's own checks. Every check runs even after a failure, and the target
-# fails when any of them failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# Sign-off of release 1.1: the 1.0 layout from the netlist to its routed database, the functional ECO of
+# eco/ on it to GDS, the whole sign-off of the ECO configuration and beside it the project's own checks on
+# the ECO database (tools/eco1.mk). It fails unless the verdict is SIGNOFF PASS and every own check
+# passed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+signoff: eco1-signoff
+
+# Sign-off of release 1.0: its layout to GDS, the whole sign-off command, and beside it the project's own
+# checks. Every check runs even after a failure, and the target fails when any of them failed.
 SIGNOFF_FULL_JOBS ?= 10
 SIGNOFF_FULL_DIR = build/signoff-full
 OWN_CHECKS = check-floorplan check-chains scanshift fourstate check-hold-buffers layout-equivalence
 OWN_CHECK_DIR = build/ownchecks
 
-.PHONY: signoff signoff-whole own-checks release extra-drc
+.PHONY: signoff signoff-1.0 signoff-whole own-checks release release-1.0 extra-drc
 
-signoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+signoff-1.0: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-whole own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift-power > $(OWN_CHECK_DIR)/scan-shift-power.log 2>&1 \
@@ -143,8 +152,10 @@ own-checks:
 	  else echo "FAIL $$check" >> $(OWN_CHECK_DIR)/summary.txt; status=1; fi; \
 	done; cat $(OWN_CHECK_DIR)/summary.txt; exit $$status
 
-# the release bars on the signed-off layout; nothing may be open
-release: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+# the release bars; nothing may be open
+release: eco1-release
+
+release-1.0: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	signoff run -j $(SIGNOFF_FULL_JOBS) signoff/pandeirox_mbd.toml --release --out build/signoff-release > build/signoff-release.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff-release.log; exit $$status
 

@@ -359,17 +359,25 @@ A run requested outside ``bist`` mode, or during which ``bist_mode`` falls or
 ``test_mode`` rises, ends at once with every fail bit set, so an interrupted
 run never reads as a pass.
 
+From release 1.1 each collar compares every read that the controller
+schedules for its macro, whether or not the macro was enabled, and drives the
+inverse of the expected data on ``A_BIST_DIN`` during reads. A macro, collar
+enable register or enable net that never answers therefore fails, and so does
+a write enable stuck at 1. Release 1.0 passed BIST with either fault
+(:doc:`design_review`, R20 to R23).
+
 Open items and estimates
 ------------------------
 
 - The block is not signed off. The mutant score is 25 of 30 (83%) against
   85%. The five survivors change no port under this specification
   (``runs/2026-12-23-mutants.rst``).
-- BIST compares only the reads that each collar's own enable register issued.
-  A collar enable register stuck low, or its net to the macro's BIST enable,
-  would let BIST pass without reading that macro (control mutant 111 of the
-  sign-off run). Whether scan observes that net at the macro pin was not
-  checked.
+- A fault that holds the compare path of a collar at no-fail (a byte's
+  compare, ``read_due``, ``read_sampled`` or ``compare``) is not seen by BIST,
+  and the byte compares are not seen by scan either, because test mode masks
+  them (:doc:`design_review`, R24 and R28). The proposed fix, a TAP check run
+  that inverts the expected read data so that every fail bit must rise, is not
+  in release 1.1.
 - Power, IR drop and scan shift power are estimates, and the IR drop leaves
   out the chip's grid up to the taps (see Supply taps and IR drop).
 - The maximum and minimum RC views are scaled from the nominal extraction.
