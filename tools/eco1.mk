@@ -13,7 +13,7 @@ ECO_ENV = PNR_DIR=$(ECO_PNR_DIR) PNR_NETLIST=$(ECO_SYNTH_DIR)/pandeirox_mbd.v
 
 .PHONY: eco1 eco1-src eco1-synth eco1-gds eco1-check eco1-bench eco1-signoff eco1-signoff-whole eco1-own-checks
 .PHONY: eco1-floorplan eco1-chains eco1-scanshift eco1-fourstate eco1-hold-buffers eco1-equivalence eco1-scan-shift-power
-.PHONY: eco1-release handoff-eco1 handoff-check-eco1
+.PHONY: eco1-release
 
 $(eval $(call content_stamp,eco1-src,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*) design.json scripts/eco_design.py))
 $(eval $(call content_stamp,eco1-synth,tools/synth.tcl tools/synth_patched.tcl $(CONSTRAINTS)))
@@ -202,10 +202,3 @@ eco1-signoff: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/f
 eco1-release: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds $(ECO_SRC)/design.json
 	signoff run -j $(SIGNOFF_FULL_JOBS) $(ECO_CONFIG) --release --out build/signoff-eco1-release > build/signoff-eco1-release.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff-eco1-release.log; exit $$status
-
-# hand-off views of the ECO database, beside those of 1.0
-handoff-eco1: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds
-	$(MAKE) --no-print-directory handoff HANDOFF_PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=build/handoff-eco1
-
-handoff-check-eco1: handoff-eco1
-	$(MAKE) --no-print-directory handoff-check HANDOFF_PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=build/handoff-eco1

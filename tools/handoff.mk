@@ -1,5 +1,7 @@
+# The views are those of the release 1.1 ECO layout. make handoff-1.0 builds release 1.0's into their own
+# folder from the 1.0 layout.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_PNR_DIR ?= $(PNR_DIR)
+HANDOFF_PNR_DIR ?= build/eco1/pnr
 HANDOFF_MODES = func shift capture bist tap
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_COMPARE_MODES = func shift
@@ -29,6 +31,14 @@ define handoff_session
 endef
 
 handoff: handoff-db handoff-lef handoff-liberty handoff-netlist handoff-spef handoff-sdc handoff-chains
+
+.PHONY: handoff-1.0 handoff-check-1.0
+
+handoff-1.0: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_PNR_DIR=$(PNR_DIR) HANDOFF_DIR=build/handoff-1.0
+
+handoff-check-1.0: handoff-1.0
+	$(MAKE) --no-print-directory handoff-check HANDOFF_PNR_DIR=$(PNR_DIR) HANDOFF_DIR=build/handoff-1.0
 
 # routed database, DEF and the GDS as signed off
 handoff-db: $(HANDOFF_DIR)/pandeirox_mbd.odb $(HANDOFF_DIR)/pandeirox_mbd.def $(HANDOFF_DIR)/pandeirox_mbd.gds
