@@ -1,3 +1,5 @@
+# The name sorts after pnr.mk and scanshift.mk, whose variables the prerequisites below use, because make
+# includes tools/*.mk in name order.
 # Release 1.1: the functional ECO of eco/*.patch on the 1.0 routed database. The patched copy of the
 # sources, its synthesis and the ECO layout live under ECO_DIR, and 1.0's own build is only read.
 ECO_DIR ?= build/eco1
