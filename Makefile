@@ -116,7 +116,7 @@ check-sources: $(CHECK_SOURCES)
 
 # Sign-off of release 1.1: the 1.0 layout from the netlist to its routed database, the functional ECO of
 # eco/ on it to GDS, the whole sign-off of the ECO configuration and beside it the project's own checks on
-# the ECO database (tools/eco1.mk). It fails unless the verdict is SIGNOFF PASS and every own check
+# the ECO database (tools/stages_eco1.mk). It fails unless the verdict is SIGNOFF PASS and every own check
 # passed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 signoff: eco1-signoff
 
