@@ -157,16 +157,18 @@ eco1-fourstate: $(ECO_SRC)/design.json
 	poppy sim -f $(ECO_FOURSTATE_DIR)/files.f --top power_up_tb -G LANES=$(FOURSTATE_LANES) --threads 4 \
 	  > $(ECO_FOURSTATE_DIR)/sim.log 2>&1; status=$$?; cat $(ECO_FOURSTATE_DIR)/sim.log; exit $$status
 
-# the final ECO netlist against the reference that synthesis wrote from the patched RTL
+# The final ECO netlist against the reference that synthesis wrote from the patched RTL. The layout keeps
+# the 1.0 synthesis's structure outside the ECO cones, so the hints are 1.0's: with the patched
+# synthesis's own, which restructured the multipliers, 906 points were still open after the 3,600 s budget.
 ECO_EQUIVALENCE_DIR = $(ECO_PNR_DIR)/equivalence
 
-eco1-equivalence: $(ECO_PNR_DIR)/final.v $(ECO_SYNTH_DIR)/pandeirox_mbd.v
+eco1-equivalence: $(ECO_PNR_DIR)/final.v $(ECO_SYNTH_DIR)/pandeirox_mbd.v $(NETLIST)
 	rm -rf $(ECO_EQUIVALENCE_DIR)
 	mkdir -p $(ECO_EQUIVALENCE_DIR)/in
 	cp $(ECO_PNR_DIR)/final.v $(ECO_EQUIVALENCE_DIR)/in/netlist.v
 	cp $(ECO_SYNTH_DIR)/reference/pandeirox_mbd.v $(ECO_EQUIVALENCE_DIR)/in/reference.v
 	cp $(ECO_SYNTH_DIR)/reference/pandeirox_mbd.v.boxes $(ECO_EQUIVALENCE_DIR)/in/reference.v.boxes
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIVALENCE_DIR)/in/stages
 	sed -e "s|@KIT@|$(PDK_ROOT)/ihp-sg13g2/libs.ref|g" tools/equivalence.yaml > $(ECO_EQUIVALENCE_DIR)/job.yaml
 	cd $$(realpath $(ECO_EQUIVALENCE_DIR)) && eqcheck --config job.yaml
 
