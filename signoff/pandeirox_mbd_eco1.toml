@@ -131,6 +131,22 @@ says = "FAIL power_up"
 [decks]
 extra_rules = false
 
+# ECO size: the synthesized cone adds 16 flops and 56 gates and removes 16 gates. The load repair of the
+# new nets (125 buffers) and the hold repair at the moved tree entries (147 buffers) were each required by
+# their stage's report.
+[[goal]]
+figure = "cells_added"
+max = 344
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+# BIST of all 16 macros, as for 1.0
+[[goal]]
+figure = "bench_bist_cycles"
+max = 6000
+
 # the ECO against the 1.0 routed layout
 [frozen]
 start = "$start_dir/final.def"
