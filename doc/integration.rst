@@ -11,7 +11,15 @@ given in :doc:`interface`, and the function, floorplan and clocking in
 ``a169319`` and its whole sign-off run from a clean checkout (``make
 signoff``, ``runs/2026-12-23-make-signoff.rst``) unless another run is named.
 
-That run ended in SIGNOFF OPEN, so the block is not signed off. Every check
+Release 1.1 is a functional ECO of that layout, which makes memory BIST
+compare every read that it schedules (Memory BIST below). Its hand-off views,
+built by ``make handoff`` from the ECO layout, keep the outline, pins and pin
+order of 1.0, which the sign-off's frozen check held, and agree with the ECO
+block (``make handoff-check``: all 490 compared port arcs within tolerance). Its sign-off
+and the chain lengths are given in ``runs/2026-12-23-release-1.1.rst`` and
+below. Release 1.1 is not signed off either.
+
+The 1.0 run ended in SIGNOFF OPEN, so the block is not signed off. Every check
 passed but the mutant check, which caught 25 of 30 mutants against the 26
 required and is listed in ``signoff/pending``. Timing in every mode, power
 grid, IR drop, DRC, LVS, the faults and the gate-level runs passed, and so
@@ -318,6 +326,18 @@ and east ends lie beyond the ends of the bank rows. The full order, flop by
 flop, is the hand-off file of ``make handoff-chains``.
 
 .. include:: scan_chains.inc
+
+The table is that of release 1.0. Release 1.1 adds one scan flop to each
+BIST collar (``read_due``, 10,722 scan flops in all), linked into the chain of
+the collar's ``read_sampled`` directly ahead of it, with no other flop moved
+in any chain. Its chains hold, from chain 0 to chain 15, 670, 675, 671, 671,
+669, 671, 669, 671, 669, 669, 670, 670, 670, 669, 669 and 669 flops, with the
+same lockup latches (``make eco1-chains``). The ECO placed four of the new
+flops (banks 2, 4 and 7 and store 6) 400 to 470 um from their collars, where
+the legalizer found free sites, so their links in and out are longer than the
+300 um after which stitching places a lockup latch, and have none. The
+project's chain check lists this as a miss. The hand-off chain file of
+``make handoff-chains`` gives the order of release 1.1.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -22,6 +22,8 @@ stage did not produce the figure.
    placement 3  ``a169319`` placement  -0.08    -0.13    -0.62     \-       \-     1.544
    route 3      ``a169319`` final      +0.29    0        +0.05     0        0      1.614
    make signoff ``0576c5e`` sign-off   +0.122   0        +0.070    0        0      1.614 (all modes)
+   ECO 1.1      ``16c65d2`` final      +0.29    0        +0.05     0        0      1.618
+   signoff 1.1  ``16c65d2`` sign-off   +0.151   0        +0.070    0        0      1.618 (all modes)
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
@@ -34,7 +36,11 @@ flow repairs every mode, and the routed slack and hold are the worst over the
 five modes. The whole sign-off run of ``a169319`` is in
 ``2026-12-23-signoff.rst``. The make signoff row is the sign-off command's own
 worst figures over every mode and corner, from a clean checkout of
-``0576c5e`` (RTL ``a169319``), recorded in ``signoff.csv``.
+``0576c5e`` (RTL ``a169319``), recorded in ``signoff.csv``. The ECO 1.1 row is
+the ECO stages' own figures on their extraction, worst over every mode, and
+the signoff 1.1 row the sign-off command's worst figures over every mode and
+corner from ``make signoff`` in a clean checkout of ``16c65d2``, recorded in
+``signoff.csv`` under ``pandeirox_mbd_eco1``.
 
 .. table:: Records
    :widths: 40 60
@@ -65,4 +71,8 @@ worst figures over every mode and corner, from a clean checkout of
    ``2026-12-23-handoff.rst``           hand-off views against the block
    ``2026-12-23-release.rst``           release 1.0, CI time, the kit's extra
                                         DRC rules
+   ``2026-12-23-eco1.rst``              the BIST ECO: review, patch, cone copy,
+                                        locked repairs, mutants, mutant 23 proof
+   ``2026-12-23-release-1.1.rst``       release 1.1: make signoff, release run,
+                                        hand-off, CI time, extra DRC rules
    ==================================== ============================================

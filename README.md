@@ -12,15 +12,76 @@ TAP.
 
 ![routed block: macros, standard cells, clock trunk in yellow, supply straps](runs/pictures/final.png)
 
-**Release 1.0 (tag `v1.0`) is not signed off.** Every sign-off check of the
-routed block passes but the mutant check, which catches 25 of 30 mutants
-against the 26 required. The five survivors change no port under the
-interface specification. `make signoff` from a clean checkout at `0576c5e`
-gave SIGNOFF OPEN (29 checks passed, the own checks all pass), and the
-release run on the same layout SIGNOFF FAIL on mutants alone. The hand-off
-views were made from that routed database (`runs/2026-12-23-release.rst`).
+**Release 1.1 (commit `3fb14a4`, figures from a clean checkout of `16c65d2`) is not signed off.** It is a functional ECO
+of release 1.0 so that memory BIST fails a macro that never answers: each
+collar now compares every read that the BIST controller schedules for its
+macro, whether or not the macro was enabled, and drives the inverse of the
+expected data on reads, so that a write enable stuck at 1 fails too. Release
+1.0 passed BIST with a collar's enable register stuck low or its write enable
+stuck high. The change is a patch in `eco/`, applied to a copy of the sources
+and brought into the 1.0 routed layout by a scripted ECO stage, so `rtl/` and
+`tb/` still build release 1.0 unchanged. `make signoff` from a clean checkout gave SIGNOFF FAIL with 29 checks
+passed: the mutant score is open at 25 of 30 as in 1.0, and the equivalence
+check of the final netlist with the resynthesized netlist left 64 multiplier
+registers undecided. Both are listed in `signoff/pending` as tool items, with
+decided proofs of the project's equivalence checker standing in
+(`runs/2026-12-23-release-1.1.rst`).
 
-## Targets and results
+**Release 1.0 (commit `6fe5bbc`, figures from a clean checkout of
+`0576c5e`) is not signed off.** Every sign-off check of the routed block
+passes but the mutant check, which catches 25 of 30 mutants against the 26
+required. `make signoff` (now `make signoff-1.0`) gave SIGNOFF OPEN with 29
+checks passed and every own check passing, and the release run on the same
+layout SIGNOFF FAIL on mutants alone (`runs/2026-12-23-release.rst`).
+
+## Release 1.1
+
+Every figure of release 1.1 below comes from `make signoff` in a clean
+checkout of `16c65d2` (`runs/2026-12-23-release-1.1.rst`, `runs/signoff.csv`)
+unless another run is named.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| core clock, every mode | 8 ns, 40 ns in shift | all five modes close at every corner: setup +0.151 ns (slow), hold +0.070 ns (fast) | make signoff, `16c65d2` |
+| ECO size | no more cells than the patch needs | 16 flops and 56 gates of the cone, 125 load and 147 hold buffers added, 16 gates removed, 0 resized or moved, 881 nets rerouted | make signoff (frozen), `16c65d2` |
+| frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | 7 of 7 held, an except for each added flop and removed gate | make signoff, `16c65d2` |
+| BIST, all 16 macros | within 6,000 cycles, passing on the routed netlist, failing a macro that never answers | 5,181 cycles, passing on the routed netlist; planted faults (collar enable low, macro enable low, write enable high, read enable low) each fail it | make signoff (bench, gatesim, faults), `16c65d2` |
+| IR drop per rail | 2% at 1.25 times the heavier load | 0.548% VDD, 0.435% VSS at the column pass (160.5 mW), 0.685% and 0.543% at 1.25 times | make signoff, `16c65d2` |
+| scan chains | 16, within 2% | 16 of 669 to 675 flops (0.90%), shift simulation passing with 0 unknown bits; four new flops lack the lockup latch of a link over 300 um (miss) | eco1-chains, eco1-scanshift, `16c65d2` and `ddd24a2` |
+| hold buffers | under 2% of cell area | 1.18% (1.0: 1.11%) | eco1-hold-buffers, `16c65d2` |
+| equivalence | final netlist equal to the patched RTL | proved by the equivalence checker (1,200 s); the command's rtl check passes; its equiv check against the resynthesized netlist is undecided on 64 registers (tool item) | eco1-equivalence at `f57d9cf`, make signoff, `16c65d2` |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open) and 18 of 20; survivor 23 proved equivalent by the own check, so 25 of 29 (86%) | make signoff, mutant-proof, `16c65d2` |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | make signoff, `16c65d2` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS pass; of the kit's extra rules LU.a and LU.d ran clean before the run was stopped | make signoff, `16c65d2`; extra rules in `runs/2026-12-23-release-1.1.rst` |
+
+Closed in 1.1:
+
+- A collar enable register or macro enable stuck low, and a collar write or
+  read enable stuck, now fail BIST (`doc/design_review.rst`, R20 to R23).
+- Mutant 23 is proved equivalent by the project's equivalence checker
+  (`make mutant-proof`, decided in about 5 s, and seen to fail on bit 15).
+- The ECO is scripted from the 1.0 routed database and repeats byte for
+  byte, and the 1.0 routed DEF still rebuilds byte for byte.
+
+Open in 1.1:
+
+- `mutants`: 25 of 30 against 26, a tool item. The command's own proof of
+  survivor 23 does not finish (also at ten times its time), and the other four
+  survivors change no port (`runs/2026-12-23-eco1.rst`).
+- `equiv`: the command does not decide the rotator multipliers of the layout
+  against those of the resynthesized netlist, a tool item with the own proof
+  standing in.
+- Chains: four of the new flops were placed 400 to 470 um from their collars,
+  so their links exceed the 300 um after which the chains have a lockup
+  latch. The project's chain check reports it as a miss. Shift timing in the
+  sign-off passes at both corners.
+- A compare path of a collar stuck at no-fail is seen neither by BIST nor, for
+  the byte compares, by scan (R24, R28). The proposed TAP check run is not in
+  1.1.
+- The kit's extra DRC rules ran only in part (see the release record).
+- The open items of 1.0 below on parasitics and size still stand.
+
+## Release 1.0 targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -43,7 +104,7 @@ The make signoff run is recorded in `runs/2026-12-23-make-signoff.rst` and
 `runs/signoff.csv`. Power and IR drop rest on the SRAMs' Liberty views and
 are estimates.
 
-## Status
+## Release 1.0 status
 
 Closed:
 
@@ -65,8 +126,7 @@ Open:
   block is therefore not signed off.
 - BIST compares only the reads that each collar's own enable register issued,
   so a collar enable stuck low would pass BIST for its macro (control mutant
-  111). It is listed in `doc/integration.rst` and was not changed after the
-  RTL freeze.
+  111). Closed in release 1.1 by the ECO.
 - The maximum and minimum RC parasitics are the nominal extraction scaled by
   1.12 and 0.88, because the kit has one calibrated rule set.
 - The kit's extra DRC rules did not finish on one core within the session
@@ -89,11 +149,16 @@ sign-off.
 
 - `make check` runs what CI runs: the layout chain to a routed, checked and
   proved block, beside the checks that need only the sources.
-- `make signoff` rebuilds the block from an empty build folder to GDS, runs the
-  whole sign-off command and the project's own checks, and fails when any of
-  them fails.
-- `make handoff` writes the hand-off views of the routed block into
+- `make signoff` rebuilds release 1.0 from an empty build folder to its routed
+  database, applies the release 1.1 ECO to GDS, runs the whole sign-off
+  command on the ECO configuration (`signoff/pandeirox_mbd_eco1.toml`) and the
+  project's own checks on the ECO layout, and fails unless the verdict is
+  SIGNOFF PASS and every own check passes. `make signoff-1.0` is the same for
+  release 1.0 alone.
+- `make handoff` writes the hand-off views of the release 1.1 layout into
   `build/handoff/`, and `make handoff-check` compares them with it.
+  `make handoff-1.0` and `make handoff-check-1.0` do the same for release 1.0
+  in `build/handoff-1.0/`.
 
 | Target | Does |
 |---|---|
@@ -110,11 +175,15 @@ sign-off.
 | `make gds` | clock tree, routing, ECO, fill and the GDS merge under `build/pnr` |
 | `make check-hold-buffers`, `make scan-shift-power` | hold-buffer share, scan shift power against the column pass and the IR drop it implies |
 | `make layout-check` | the routed design against the sign-off command's constraint, macro, grid, routing and slack checks, then the final netlist proved equal to the RTL |
-| `make check` | what CI runs |
-| `make signoff` | the layout to GDS, the whole sign-off run (`build/signoff-full`) and the own checks (`build/ownchecks/summary.txt`) |
-| `make release` | the sign-off command's release run on the same layout |
-| `make handoff`, `make handoff-check` | database, DEF, GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and chain order, and their comparison with the block |
-| `make extra-drc` | the kit's extra DRC rules on the final GDS, outside CI (hours on one core) |
+| `make check` | what CI runs, with the release 1.1 ECO through detailed routing and the ECO configuration's bench |
+| `make eco1-src`, `make eco1-synth`, `make eco1` | the patched copy of the sources, its synthesis, and the ECO of the 1.0 routed layout to GDS under `build/eco1` |
+| `make eco1-own-checks` | floorplan, chains, shift simulation, four-state power-up, hold buffers, proof of the final netlist and the mutant 23 proof, on the ECO layout |
+| `make signoff` | release 1.1: the ECO to GDS, the whole sign-off run (`build/signoff-eco1`) and the own checks (`build/ownchecks-eco1/summary.txt`) |
+| `make signoff-1.0` | release 1.0: the layout to GDS, the whole sign-off run (`build/signoff-full`) and the own checks (`build/ownchecks/summary.txt`) |
+| `make release`, `make release-1.0` | the sign-off command's release run on the 1.1 or the 1.0 layout |
+| `make handoff`, `make handoff-check` | database, DEF, GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and chain order of the 1.1 layout, and their comparison with it; `-1.0` for release 1.0 |
+| `make mutant-proof`, `make mutant-proof-control` | equivalence proof that mutant 23 leaves `complex_multiplier` unchanged, and the same check failing on a mutant that changes it |
+| `make extra-drc` | the kit's extra DRC rules on the 1.0 GDS, outside CI (hours on one core); `signoff/pandeirox_mbd_eco1_extra_drc.toml` runs them on the 1.1 GDS with `--only drc` |
 | `make picture`, `make final-picture`, `make place-units` | layout pictures |
 
 Every stage is redone when the content of its sources changes, never for a
@@ -128,7 +197,9 @@ date alone.
 | `tb/` | the top-level testbench, the four-state power-up bench and the shift bench |
 | `model/` | the bit-exact reference model and the bank schedule check |
 | `tests/cases/` | cases generated by `model/gen_cases.py` |
-| `tests/faults/` | deliberate faults that the checks must catch |
+| `tests/faults/` | deliberate faults that the checks must catch (`eco1_*` are planted in the patched copy) |
+| `tests/mutants/` | the sign-off draw's mutant 23 and its control, as patches for the equivalence proof |
+| `eco/` | the release 1.1 patch of the RTL |
 | `constraints/` | SDC by clock and interface, one entry file for five modes |
 | `flow/` | the Tcl flow library and the block's own stage files |
 | `scripts/` | the project's own checks, hand-off and picture scripts |
