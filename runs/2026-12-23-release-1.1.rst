@@ -4,7 +4,10 @@ Release 1.1: make signoff, the release run and the hand-off
 Release 1.1 is the BIST ECO of ``2026-12-23-eco1.rst`` on the release 1.0
 layout. Every run below started from a fresh clone of ``16c65d2`` with an
 empty build folder (a plain folder in the clone, not a link), at four layout
-threads and ten sign-off jobs.
+threads and ten sign-off jobs. The release is named by ``3fb14a4``, which adds
+to ``16c65d2`` no change of the layout stages: the goals of the ECO size and
+BIST cycles (their figures are those measured here), the two tool rows of
+``signoff/pending``, and the own-check fixes of ``ddd24a2`` and ``f57d9cf``.
 
 make signoff
 ------------
