@@ -110,11 +110,16 @@ neighbouring wires, which changes coupling on the long loader nets.
 Release run
 -----------
 
-``signoff run -j 6 signoff/pandeirox_mbd_eco1.toml --release`` started at
-19:55 in the same clone, on the same layout, beside CI. At 21:05 it had
-passed every check it had finished but equiv, which failed as in make signoff
-(64 registers undecided); mutants, faults, DRC and the rest were still
-running. A release allows nothing open, so its verdict cannot be SIGNOFF PASS.
+``signoff run -j 6 signoff/pandeirox_mbd_eco1.toml --release`` ran in the same
+clone on the same layout, beside CI and the hand-off, in 7,152 s, and exited 1::
+
+    SIGNOFF FAIL pandeirox_mbd_eco1 (not signed off): 30 passed; failed: mutants, equiv; not applicable: rebuilt, levels
+
+A release allows nothing open, so the two pending items fail it: the mutant
+score (25 of 30) and the undecided equivalence with the resynthesized
+netlist. Every other check passed, the faults 6 of 6 and DRC without the
+extra rules, which a release of this size leaves out. Release 1.1 is
+therefore not signed off.
 
 CI time
 -------

@@ -25,7 +25,8 @@ passed: the mutant score is open at 25 of 30 as in 1.0, and the equivalence
 check of the final netlist with the resynthesized netlist left 64 multiplier
 registers undecided. Both are listed in `signoff/pending` as tool items, with
 decided proofs of the project's equivalence checker standing in
-(`runs/2026-12-23-release-1.1.rst`).
+The release run on the same layout gave SIGNOFF FAIL on those two items
+alone, 30 checks passed (`runs/2026-12-23-release-1.1.rst`).
 
 **Release 1.0 (commit `6fe5bbc`, figures from a clean checkout of
 `0576c5e`) is not signed off.** Every sign-off check of the routed block
