@@ -24,8 +24,8 @@ and brought into the 1.0 routed layout by a scripted ECO stage, so `rtl/` and
 passed: the mutant score is open at 25 of 30 as in 1.0, and the equivalence
 check of the final netlist with the resynthesized netlist left 64 multiplier
 registers undecided. Both are listed in `signoff/pending` as tool items, with
-decided proofs of the project's equivalence checker standing in
-The release run on the same layout gave SIGNOFF FAIL on those two items
+decided proofs of the project's equivalence checker standing in. The
+release run on the same layout gave SIGNOFF FAIL on those two items
 alone, 30 checks passed (`runs/2026-12-23-release-1.1.rst`).
 
 **Release 1.0 (commit `6fe5bbc`, figures from a clean checkout of
