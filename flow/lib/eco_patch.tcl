@@ -152,6 +152,105 @@ proc eco_sweep {nets} {
 
 source [file normalize $::env(ECO_EDITS)]
 
+# A new register is as wide as five fill cells, so the filled rows around the register that it feeds
+# seldom have room for it, and with every other cell locked the legaliser would carry it to the nearest
+# gap anywhere, hundreds of micrometres away and beyond the chain's link length. Each new register is
+# therefore put into the nearest run of fill cells wide enough for it, in a row near the register that
+# it feeds, and that fill is taken out.
+set fill_removed 0
+set fill_runs [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fill_runs [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+foreach y [dict keys $fill_runs] {
+  set runs {}
+  foreach cell [lsort -integer -index 0 [dict get $fill_runs $y]] {
+    lassign $cell x0 x1 inst
+    if {[llength $runs] > 0 && [lindex $runs end 1] == $x0} {
+      lset runs end 1 $x1
+      lset runs end 2 [concat [lindex $runs end 2] [list $inst]]
+    } else {
+      lappend runs [list $x0 $x1 [list $inst]]
+    }
+  }
+  dict set fill_runs $y $runs
+}
+set rows [dict create]
+foreach row [$block getRows] {
+  dict set rows [[$row getBBox] yMin] [list [$row getOrient] [[$row getSite] getWidth] [[$row getBBox] xMin]]
+}
+set gap_search [to_dbu 150.0]
+set gap_report {}
+foreach inst $added {
+  if {![regexp {^sg13g2_sdfrbp} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach y [dict keys $fill_runs] {
+    if {abs($y - $cy) > $gap_search || ![dict exists $rows $y]} {
+      continue
+    }
+    lassign [dict get $rows $y] orient site row_x
+    set index 0
+    foreach run [dict get $fill_runs $y] {
+      lassign $run x0 x1
+      if {$x1 - $x0 >= $width} {
+        set x [expr {min(max($cx - $width / 2, $x0), $x1 - $width)}]
+        set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+        if {$x < $x0} {
+          set x [expr {$x + $site}]
+        }
+        if {$x + $width <= $x1} {
+          set cost [expr {abs($x + $width / 2 - $cx) + abs($y - $cy)}]
+          if {[llength $best] == 0 || $cost < [lindex $best 0]} {
+            set best [list $cost $y $index $x $orient]
+          }
+        }
+      }
+      incr index
+    }
+  }
+  if {[llength $best] == 0} {
+    error "no run of fill within 150 um of [$inst getName] is wide enough for it"
+  }
+  lassign $best cost y index x orient
+  set runs [dict get $fill_runs $y]
+  lassign [lindex $runs $index] x0 x1 fillers
+  set left {}
+  set right {}
+  foreach filler $fillers {
+    set fbox [$filler getBBox]
+    if {[$fbox xMax] <= $x} {
+      lappend left $filler
+    } elseif {[$fbox xMin] >= $x + $width} {
+      lappend right $filler
+    } else {
+      odb::dbInst_destroy $filler
+      incr fill_removed
+    }
+  }
+  # what is left of the run on either side stays free for the next register
+  set pieces {}
+  foreach side [list $left $right] {
+    if {[llength $side] > 0} {
+      lappend pieces [list [[[lindex $side 0] getBBox] xMin] [[[lindex $side end] getBBox] xMax] $side]
+    }
+  }
+  dict set fill_runs $y [concat [lrange $runs 0 [expr {$index - 1}]] $pieces [lrange $runs [expr {$index + 1}] end]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  lappend gap_report [format "  register %s placed %.1f um from the register that it feeds" [$inst getName] \
+    [to_microns $cost]]
+}
+
 # Fill is taken out around each new cell and around the loads of its nets, so that the new cells and
 # the buffers of the load repair can be placed. It is put back after routing.
 set window_x [to_dbu 12.0]
@@ -183,7 +282,6 @@ foreach inst [dict values $near] {
     }
   }
 }
-set fill_removed 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $filler_cells [[$inst getMaster] getName]] < 0} {
     continue
@@ -263,6 +361,10 @@ foreach entry $removed {
   puts $summary "  removed $entry"
 }
 puts $summary "fill cells taken out $fill_removed"
+puts $summary "new registers put into runs of fill [llength $gap_report]"
+foreach line $gap_report {
+  puts $summary $line
+}
 puts $summary "nets touched [dict size $touched]"
 close $summary
 set handle [open $pnr_dir/touched_nets.txt w]
