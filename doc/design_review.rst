@@ -14,7 +14,8 @@ interrupted run still sets every fail bit). Each finding below gives the
 failing case, its severity, the fix now in :doc:`spec`, and the test or run in
 this repository that covers it. Bench runs are named by their plusargs, as in
 ``design.json``. Items marked open are listed in ``signoff/pending`` or
-``tb/pending`` until their run exists.
+``tb/pending`` until their run exists. R30 was not found by the review but by
+the project's chain check on the first ECO layout.
 
 .. table:: Findings
    :widths: 5 22 8 25 40
@@ -158,4 +159,10 @@ this repository that covers it. Bench runs are named by their plusargs, as in
         land anywhere in its chain              ``read_sampled``, and the
                                                 chain order is read back from
                                                 the layout
+   R30  With every other cell locked,  minor    the ECO stage puts each new    ``make eco1-chains`` (lockup rule) on the
+        the legalizer carried four new          flop into the nearest run of   ECO layout of ``8cc5135``: every new flop
+        flops 400 to 470 um from their          fill wide enough for it near   within 34 um of its collar's
+        collars, so their chain links           its collar's ``read_sampled``  ``read_sampled``
+        passed 300 um without a lockup
+        latch
    ==== ============================== ======== ============================== ==========================================

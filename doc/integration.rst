@@ -332,11 +332,13 @@ BIST collar (``read_due``, 10,722 scan flops in all), linked into the chain of
 the collar's ``read_sampled`` directly ahead of it, with no other flop moved
 in any chain. Its chains hold, from chain 0 to chain 15, 670, 675, 671, 671,
 669, 671, 669, 671, 669, 669, 670, 670, 670, 669, 669 and 669 flops, with the
-same lockup latches (``make eco1-chains``). The ECO placed four of the new
-flops (banks 2, 4 and 7 and store 6) 400 to 470 um from their collars, where
-the legalizer found free sites, so their links in and out are longer than the
-300 um after which stitching places a lockup latch, and have none. The
-project's chain check lists this as a miss. The hand-off chain file of
+same lockup latches (``make eco1-chains``). The ECO stage puts each new
+flop into the nearest run of fill cells wide enough for it, in a row near its
+collar's ``read_sampled``; in the ECO layout of ``8cc5135`` each lies within
+34 um of it, and ``make eco1-chains`` finds no link longer than the 300 um
+after which stitching places a lockup latch. (A first ECO layout, which left the new flops
+to the legalizer, had four of them 400 to 470 um away, without lockup
+latches; the chain check failed it.) The hand-off chain file of
 ``make handoff-chains`` gives the order of release 1.1.
 
 Memory BIST
