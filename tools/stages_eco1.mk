@@ -15,7 +15,7 @@ ECO_ENV = PNR_DIR=$(ECO_PNR_DIR) PNR_NETLIST=$(ECO_SYNTH_DIR)/pandeirox_mbd.v
 
 .PHONY: eco1 eco1-src eco1-synth eco1-gds eco1-check eco1-bench eco1-signoff eco1-signoff-whole eco1-own-checks
 .PHONY: eco1-floorplan eco1-chains eco1-scanshift eco1-fourstate eco1-hold-buffers eco1-equivalence eco1-scan-shift-power
-.PHONY: eco1-release
+.PHONY: eco1-release eco1-picture
 
 $(eval $(call content_stamp,eco1-src,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*) design.json scripts/eco_design.py))
 $(eval $(call content_stamp,eco1-synth,tools/synth.tcl tools/synth_patched.tcl $(CONSTRAINTS)))
@@ -206,3 +206,14 @@ eco1-signoff: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/f
 eco1-release: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds $(ECO_SRC)/design.json
 	signoff run -j $(SIGNOFF_FULL_JOBS) $(ECO_CONFIG) --release --out build/signoff-eco1-release > build/signoff-eco1-release.log 2>&1; \
 	  status=$$?; tail -n 3 build/signoff-eco1-release.log; exit $$status
+
+# picture of the ECO layout (runs/pictures/final-1.1.png), drawn as the final-picture target draws 1.0's
+eco1-picture: $(ECO_PNR_DIR)/final.def scripts/layout_picture.tcl
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	LAYOUT_DEF=$(ECO_PNR_DIR)/final.def LAYOUT_PNG=$(abspath $(ECO_PNR_DIR)/final_cells.png) \
+	  LAYOUT_GRID=$(abspath $(ECO_PNR_DIR)/final_grid.png) LAYOUT_CLOCK=$(abspath $(ECO_PNR_DIR)/final_clock.png) \
+	  LAYOUT_HIGHLIGHT='clk clock_trunk clock_spine* clock_tap*' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(ECO_PNR_DIR)/logs/final_picture.log 2>&1
+	convert \( $(ECO_PNR_DIR)/final_cells.png -modulate 100,45 \) \( $(ECO_PNR_DIR)/final_grid.png -transparent black \) -composite \
+	  \( $(ECO_PNR_DIR)/final_clock.png -fuzz 12% -fill black +opaque '#64fa96' -fill '#ffee33' -opaque '#64fa96' \
+	  -morphology Dilate Square:1 -transparent black \) -composite -alpha off PNG8:$(ECO_PNR_DIR)/final.png
