@@ -24,6 +24,8 @@ stage did not produce the figure.
    make signoff ``0576c5e`` sign-off   +0.122   0        +0.070    0        0      1.614 (all modes)
    ECO 1.1      ``16c65d2`` final      +0.29    0        +0.05     0        0      1.618
    signoff 1.1  ``16c65d2`` sign-off   +0.151   0        +0.070    0        0      1.618 (all modes)
+   ECO 1.1 b    ``8cc5135`` final      +0.29    0        +0.05     0        0      1.618
+   signoff 1.1b ``8cc5135`` sign-off   +0.162   0        +0.070    0        0      1.618 (all modes)
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
@@ -40,7 +42,10 @@ worst figures over every mode and corner, from a clean checkout of
 the ECO stages' own figures on their extraction, worst over every mode, and
 the signoff 1.1 row the sign-off command's worst figures over every mode and
 corner from ``make signoff`` in a clean checkout of ``16c65d2``, recorded in
-``signoff.csv`` under ``pandeirox_mbd_eco1``.
+``signoff.csv`` under ``pandeirox_mbd_eco1``. The rows ECO 1.1 b and signoff
+1.1b are the same for the ECO layout of ``8cc5135``, whose new flops sit
+beside their collars, from ``make signoff`` in a clean checkout; its figures
+replace those of ``16c65d2`` in ``signoff.csv``.
 
 .. table:: Records
    :widths: 40 60
@@ -75,4 +80,6 @@ corner from ``make signoff`` in a clean checkout of ``16c65d2``, recorded in
                                         locked repairs, mutants, mutant 23 proof
    ``2026-12-23-release-1.1.rst``       release 1.1: make signoff, release run,
                                         hand-off, CI time, extra DRC rules
+   ``2026-12-24-release-1.1.rst``       new flops placed beside their collars;
+                                        release 1.1 runs again on that layout
    ==================================== ============================================
