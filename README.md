@@ -195,7 +195,7 @@ sign-off.
 | `make handoff`, `make handoff-check` | database, DEF, GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and chain order of the 1.1 layout, and their comparison with it; `-1.0` for release 1.0 |
 | `make mutant-proof`, `make mutant-proof-control` | equivalence proof that mutant 23 leaves `complex_multiplier` unchanged, and the same check failing on a mutant that changes it |
 | `make extra-drc` | the kit's extra DRC rules on the 1.0 GDS, outside CI (hours on one core); `signoff/pandeirox_mbd_eco1_extra_drc.toml` runs them on the 1.1 GDS with `--only drc` |
-| `make picture`, `make final-picture`, `make place-units` | layout pictures |
+| `make picture`, `make final-picture`, `make eco1-picture`, `make place-units` | layout pictures (1.0 placed and routed, the 1.1 ECO layout, units) |
 
 Every stage is redone when the content of its sources changes, never for a
 date alone.
