@@ -19,6 +19,7 @@ ECO_ENV = PNR_DIR=$(ECO_PNR_DIR) PNR_NETLIST=$(ECO_SYNTH_DIR)/pandeirox_mbd.v
 
 $(eval $(call content_stamp,eco1-src,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*) design.json scripts/eco_design.py))
 $(eval $(call content_stamp,eco1-synth,tools/synth.tcl tools/synth_patched.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,eco1-choices,tools/synth_choices.tcl))
 $(eval $(call content_stamp,eco1-cones,scripts/eco_cones.py flow/lib/eco_dump.tcl))
 $(eval $(call content_stamp,eco1-patch,flow/lib/eco_patch.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco1-route,flow/lib/eco_route.tcl flow/pandeirox_mbd/route.tcl flow/pandeirox_mbd/timing.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)))
@@ -36,14 +37,30 @@ $(ECO_SRC)/design.json: $(STAMP_DIR)/eco1-src.md5
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py --copy $(ECO_SRC) --out $@
 
-# the patched RTL through the block's own synthesis script
+# How the 1.0 synthesis built each operator: the block's synthesis run once more on the unpatched
+# sources, with report_choices after it. Its netlist must equal the 1.0 netlist byte for byte, or the
+# file would not describe the layout that the ECO starts from.
+ECO_CHOICES_DIR = $(ECO_DIR)/choices
+ECO_CHOICES = $(ECO_CHOICES_DIR)/choices.txt
+
+$(ECO_CHOICES): $(NETLIST) $(STAMP_DIR)/synthesis.md5 $(STAMP_DIR)/eco1-choices.md5
+	rm -rf $(ECO_CHOICES_DIR)
+	@mkdir -p $(ECO_CHOICES_DIR)
+	LANES=$(LANES) SYNTH_DIR=$(ECO_CHOICES_DIR) gatesyn tools/synth_choices.tcl > $(ECO_CHOICES_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(ECO_CHOICES_DIR)/synth.log; rm -f $@; exit 1; }
+	@cmp -s $(ECO_CHOICES_DIR)/pandeirox_mbd.v $(NETLIST) \
+	  || { echo "the choices run's netlist differs from $(NETLIST)"; rm -f $@; exit 1; }
+	@echo "choices: $$(wc -l < $@) lines, from a run whose netlist equals $(NETLIST)"
+
+# The patched RTL through the block's own synthesis script, with the operators built as the 1.0
+# synthesis built them (-like), so that the netlist keeps 1.0's structure where the patch changes nothing.
 eco1-synth: $(ECO_SYNTH_DIR)/pandeirox_mbd.v
 
-$(ECO_SYNTH_DIR)/pandeirox_mbd.v: $(ECO_SRC)/design.json $(STAMP_DIR)/eco1-synth.md5
+$(ECO_SYNTH_DIR)/pandeirox_mbd.v: $(ECO_SRC)/design.json $(ECO_CHOICES) $(STAMP_DIR)/eco1-synth.md5
 	@mkdir -p $(ECO_SYNTH_DIR)
-	LANES=$(LANES) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_DESIGN=$(ECO_SRC)/design.json gatesyn tools/synth_patched.tcl \
+	LANES=$(LANES) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_DESIGN=$(ECO_SRC)/design.json SYNTH_LIKE=$(ECO_CHOICES) gatesyn tools/synth_patched.tcl \
 	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+	@grep -h "FLOW-063\|FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 	@cat $(ECO_SYNTH_DIR)/cell_counts.txt
 
 # changed cones, from the 1.0 database and both netlists
@@ -158,8 +175,9 @@ eco1-fourstate: $(ECO_SRC)/design.json
 	  > $(ECO_FOURSTATE_DIR)/sim.log 2>&1; status=$$?; cat $(ECO_FOURSTATE_DIR)/sim.log; exit $$status
 
 # The final ECO netlist against the reference that synthesis wrote from the patched RTL. The layout keeps
-# the 1.0 synthesis's structure outside the ECO cones, so the hints are 1.0's: with the patched
-# synthesis's own, which restructured the multipliers, 906 points were still open after the 3,600 s budget.
+# the 1.0 synthesis's structure outside the ECO cones, so the hints are 1.0's. (Before the patched
+# synthesis followed 1.0's choices, its own hints, from multipliers built otherwise, left 906 points open
+# after the 3,600 s budget.)
 ECO_EQUIVALENCE_DIR = $(ECO_PNR_DIR)/equivalence
 
 eco1-equivalence: $(ECO_PNR_DIR)/final.v $(ECO_SYNTH_DIR)/pandeirox_mbd.v $(NETLIST)
