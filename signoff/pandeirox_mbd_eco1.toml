@@ -131,10 +131,10 @@ says = "FAIL power_up"
 [decks]
 extra_rules = false
 
-# ECO size: the synthesized cone adds 16 flops and 56 gates and removes 16 gates. The load repair of the
-# new nets (115 buffers) and the hold repair at the moved tree entries (147 buffers) were each required by
-# their stage's report, 334 cells in all. The bound of 344 is the count of the first ECO layout, whose load
-# repair took 125 buffers.
+# ECO size: the synthesized cone, built with 1.0's operator choices, adds 16 flops and 47 gates and removes
+# 16 gates. The load repair of the new nets (109 buffers) and the hold repair at the moved tree entries
+# (146 buffers) were each required by their stage's report, 318 cells in all. The bound of 344 is the count
+# of the first ECO layout, whose cone had 56 gates and whose load repair took 125 buffers.
 [[goal]]
 figure = "cells_added"
 max = 344
