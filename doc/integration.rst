@@ -334,7 +334,7 @@ in any chain. Its chains hold, from chain 0 to chain 15, 670, 675, 671, 671,
 669, 671, 669, 671, 669, 669, 670, 670, 670, 669, 669 and 669 flops, with the
 same lockup latches (``make eco1-chains``). The ECO stage puts each new
 flop into the nearest run of fill cells wide enough for it, in a row near its
-collar's ``read_sampled``; in the ECO layout of ``8cc5135`` each lies within
+collar's ``read_sampled``; in the ECO layouts of ``8cc5135`` and ``ca9034e`` each lies within
 34 um of it, and ``make eco1-chains`` finds no link longer than the 300 um
 after which stitching places a lockup latch. (A first ECO layout, which left the new flops
 to the legalizer, had four of them 400 to 470 um away, without lockup

@@ -27,7 +27,7 @@ pandeirox_mbd_eco1,bench_cycles,47797
 pandeirox_mbd_eco1,bench_lanes,4
 pandeirox_mbd_eco1,bench_search_cycles,14533
 pandeirox_mbd_eco1,bench_stall_cycles,0
-pandeirox_mbd_eco1,cell_area_um2,1.61772e+06
+pandeirox_mbd_eco1,cell_area_um2,1.61754e+06
 pandeirox_mbd_eco1,core_area_um2,5.56356e+06
 pandeirox_mbd_eco1,die_area_um2,5.69478e+06
 pandeirox_mbd_eco1,excepted_endpoints,15710
@@ -35,9 +35,9 @@ pandeirox_mbd_eco1,exceptions,21
 pandeirox_mbd_eco1,hold_slack_ns,0.069629
 pandeirox_mbd_eco1,max_delays_ns,8
 pandeirox_mbd_eco1,period_ns,8
-pandeirox_mbd_eco1,power_mw,160.474
+pandeirox_mbd_eco1,power_mw,160.47
 pandeirox_mbd_eco1,search_lane_cycles,58132
-pandeirox_mbd_eco1,setup_slack_ns,0.16203
-pandeirox_mbd_eco1,synth_cells,85458
+pandeirox_mbd_eco1,setup_slack_ns,0.165262
+pandeirox_mbd_eco1,synth_cells,85066
 pandeirox_mbd_eco1,timed_endpoints,140231
-pandeirox_mbd_eco1,wire_length_um,7.47299e+06
+pandeirox_mbd_eco1,wire_length_um,7.46605e+06
