@@ -26,6 +26,8 @@ stage did not produce the figure.
    signoff 1.1  ``16c65d2`` sign-off   +0.151   0        +0.070    0        0      1.618 (all modes)
    ECO 1.1 b    ``8cc5135`` final      +0.29    0        +0.05     0        0      1.618
    signoff 1.1b ``8cc5135`` sign-off   +0.162   0        +0.070    0        0      1.618 (all modes)
+   ECO 1.1 c    ``ca9034e`` final      +0.29    0        +0.05     0        0      1.618
+   signoff 1.1c ``ca9034e`` sign-off   +0.165   0        +0.070    0        0      1.618 (all modes)
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
@@ -45,7 +47,10 @@ corner from ``make signoff`` in a clean checkout of ``16c65d2``, recorded in
 ``signoff.csv`` under ``pandeirox_mbd_eco1``. The rows ECO 1.1 b and signoff
 1.1b are the same for the ECO layout of ``8cc5135``, whose new flops sit
 beside their collars, from ``make signoff`` in a clean checkout; its figures
-replace those of ``16c65d2`` in ``signoff.csv``.
+replace those of ``16c65d2`` in ``signoff.csv``. The rows ECO 1.1 c and
+signoff 1.1c are the same for the ECO layout of ``ca9034e``, whose patched
+synthesis builds its operators as the 1.0 synthesis did; its figures replace
+those of ``8cc5135`` in ``signoff.csv``.
 
 .. table:: Records
    :widths: 40 60
@@ -82,4 +87,7 @@ replace those of ``16c65d2`` in ``signoff.csv``.
                                         hand-off, CI time, extra DRC rules
    ``2026-12-24-release-1.1.rst``       new flops placed beside their collars;
                                         release 1.1 runs again on that layout
+   ``2026-12-24-release-1.1c.rst``      the patched synthesis follows 1.0's
+                                        operator choices, equiv passes; release
+                                        1.1 runs again on that layout
    ==================================== ============================================

@@ -12,7 +12,7 @@ TAP.
 
 ![routed block of release 1.1: macros, standard cells, clock trunk in yellow, supply straps](runs/pictures/final-1.1.png)
 
-**Release 1.1 (commit `33aa3b7`, figures from a clean checkout of `8cc5135`) is not signed off.** It is a functional ECO
+**Release 1.1 (commit `ca9034e`, figures from a clean checkout of that commit) is not signed off.** It is a functional ECO
 of release 1.0 so that memory BIST fails a macro that never answers: each
 collar now compares every read that the BIST controller schedules for its
 macro, whether or not the macro was enabled, and drives the inverse of the
@@ -20,20 +20,18 @@ expected data on reads, so that a write enable stuck at 1 fails too. Release
 1.0 passed BIST with a collar's enable register stuck low or its write enable
 stuck high. The change is a patch in `eco/`, applied to a copy of the sources
 and brought into the 1.0 routed layout by a scripted ECO stage, so `rtl/` and
-`tb/` still build release 1.0 unchanged. `make signoff` from a clean checkout
-gave SIGNOFF OPEN with 29 checks passed and every own check passing, and
-exited 2, since only SIGNOFF PASS signs off. The two open items are tool items
-of `signoff/pending`, tried again with the sign-off command's version 1.6d:
-the mutant score stays at 25 of 30, because the command's proof of the
-equivalent mutant 23 does not finish, and the equivalence check of the final
-netlist with the resynthesized netlist leaves 64 multiplier registers
-undecided. Decided proofs of the project's equivalence checker stand in for
-both. The release run on the same layout gave SIGNOFF FAIL on those two items
-alone, 30 checks passed, and the hand-off views were built and checked
-(`runs/2026-12-24-release-1.1.rst`). `33aa3b7` adds to `8cc5135` no change of
-a layout stage: a review row, notes, a comment in the ECO configuration, the
-tools README and the target that draws the picture above (`make
-eco1-picture`).
+`tb/` still build release 1.0 unchanged. The patched copy is synthesized with
+the 1.0 synthesis's operator choices, so that logic the patch does not touch
+keeps 1.0's structure. `make signoff` from a clean checkout gave SIGNOFF OPEN
+with 30 checks passed and every own check passing, and exited 2, since only
+SIGNOFF PASS signs off. The one open item is a tool item of `signoff/pending`,
+tried again with the sign-off command's version 1.6d: the mutant score stays at
+25 of 30 against the 26 required, because the command's proof of the
+equivalent mutant 23 does not finish in the 20 s of processor time that it
+gives each proof. A decided proof of the project's equivalence checker stands
+in for it (`make mutant-proof`). The release run on the same layout gave
+SIGNOFF FAIL on the mutant score alone, 31 checks passed, and the hand-off
+views were built and checked (`runs/2026-12-24-release-1.1c.rst`).
 
 **Release 1.0 (commit `6fe5bbc`, figures from a clean checkout of
 `0576c5e`) is not signed off.** Every sign-off check of the routed block
@@ -45,23 +43,24 @@ layout SIGNOFF FAIL on mutants alone (`runs/2026-12-23-release.rst`).
 ## Release 1.1
 
 Every figure of release 1.1 below comes from `make signoff` in a clean
-checkout of `8cc5135` (`runs/2026-12-24-release-1.1.rst`, `runs/signoff.csv`)
-unless another run is named. The first ECO layout, of `16c65d2`, is recorded
-in `runs/2026-12-23-release-1.1.rst`.
+checkout of `ca9034e` (`runs/2026-12-24-release-1.1c.rst`, `runs/signoff.csv`)
+unless another run is named. The earlier ECO layouts, of `16c65d2` and
+`8cc5135`, are recorded in `runs/2026-12-23-release-1.1.rst` and
+`runs/2026-12-24-release-1.1.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock, every mode | 8 ns, 40 ns in shift | all five modes close at every corner: setup +0.162 ns (slow), hold +0.070 ns (fast) | make signoff, `8cc5135` |
-| ECO size | no more cells than the patch needs | 16 flops and 56 gates of the cone, 115 load and 147 hold buffers added (334, goal at most 344), 16 gates removed (goal 16), 0 resized or moved, 852 nets rerouted | make signoff (frozen, goals), `8cc5135` |
-| frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | 7 of 7 held, an except for each added flop and removed gate | make signoff, `8cc5135` |
-| BIST, all 16 macros | within 6,000 cycles, passing on the routed netlist, failing a macro that never answers | 5,181 cycles, passing on the routed netlist; planted faults (collar enable low, macro enable low, write enable high, read enable low) each fail it | make signoff (bench, gatesim, faults), `8cc5135` |
-| IR drop per rail | 2% at 1.25 times the heavier load | 0.548% VDD, 0.434% VSS at the column pass (160.5 mW), 0.685% and 0.543% at 1.25 times | make signoff, `8cc5135` |
-| scan chains | 16, within 2% | 16 of 669 to 675 flops (0.90%), 13 lockup latches, every new flop within 34 um of the flop that it feeds, shift simulation passing with 0 unknown bits | eco1-chains, eco1-scanshift, `8cc5135` |
-| hold buffers | under 2% of cell area | 1.18% (1.0: 1.11%) | eco1-hold-buffers, `8cc5135` |
-| equivalence | final netlist equal to the patched RTL | proved by the equivalence checker; the command's rtl check passes; its equiv check against the resynthesized netlist is undecided on 64 registers (tool item) | eco1-equivalence and make signoff, `8cc5135` |
-| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open) and 19 of 20; survivor 23 proved equivalent by the own check, so 25 of 29 (86%) | make signoff, mutant-proof, `8cc5135` |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | make signoff, `8cc5135` |
-| DRC, LVS | clean, no waiver | 0 markers, LVS pass; the kit's extra rules, all six parts, 0 markers (the front-end part run again from the command's own script after its run was killed for memory) | make signoff, `8cc5135`; extra rules in `runs/2026-12-24-release-1.1.rst` |
+| core clock, every mode | 8 ns, 40 ns in shift | all five modes close at every corner: setup +0.165 ns (slow), hold +0.070 ns (fast) | make signoff, `ca9034e` |
+| ECO size | no more cells than the patch needs | 16 flops and 47 gates of the cone, 109 load and 146 hold buffers added (318, goal at most 344), 16 gates removed (goal 16), 0 resized or moved, 822 nets rerouted | make signoff (frozen, goals), `ca9034e` |
+| frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | 7 of 7 held, an except for each added flop and removed gate | make signoff, `ca9034e` |
+| BIST, all 16 macros | within 6,000 cycles, passing on the routed netlist, failing a macro that never answers | 5,181 cycles, passing on the routed netlist; planted faults (collar enable low, macro enable low, write enable high, read enable low) each fail it | make signoff (bench, gatesim, faults), `ca9034e` |
+| IR drop per rail | 2% at 1.25 times the heavier load | 0.548% VDD, 0.435% VSS at the column pass (160.5 mW), 0.685% and 0.543% at 1.25 times | make signoff, `ca9034e` |
+| scan chains | 16, within 2% | 16 of 669 to 675 flops (0.90%), 13 lockup latches, every new flop within 34 um of the flop that it feeds, shift simulation passing with 0 unknown bits | eco1-chains, eco1-scanshift, `ca9034e` |
+| hold buffers | under 2% of cell area | 1.18% (1.0: 1.11%) | eco1-hold-buffers, `ca9034e` |
+| equivalence | final netlist equal to the patched RTL | the command's equiv check against the resynthesized netlist passes (10,871 of 10,871 registers) and its rtl check passes; the equivalence checker proves it too | make signoff, eco1-equivalence, `ca9034e` |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open) and 19 of 20; survivor 23 proved equivalent by the own check, so 25 of 29 (86%) | make signoff, mutant-proof, `ca9034e` |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches | make signoff, `ca9034e` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS pass; the kit's extra rules, all six parts, 0 markers in the sign-off command's own run (drc passed, 6,628 s) | make signoff, `ca9034e`; extra rules in `runs/2026-12-24-release-1.1c.rst` |
 
 Closed in 1.1:
 
@@ -72,6 +71,11 @@ Closed in 1.1:
 - The new flops sit beside their collars, and the chain check passes
   (R30): the ECO stage puts each into the nearest run of fill wide enough
   for it, where the first ECO layout had four of them 400 to 470 um away.
+- The sign-off comparison of the final netlist with the resynthesized patched
+  netlist passes: the patched synthesis now builds its operators as the 1.0
+  synthesis did, so the rotator multipliers, which the patch does not touch,
+  keep 1.0's structure in both, where before 64 of their registers stayed
+  undecided.
 - The ECO is scripted from the 1.0 routed database and repeats byte for
   byte, and the 1.0 routed DEF still rebuilds byte for byte.
 
@@ -80,16 +84,12 @@ Open in 1.1:
 - `mutants`: 25 of 30 against 26, a tool item. The command's own proof of
   survivor 23 does not finish, also with its version 1.6d, and the other four
   survivors change no port (`runs/2026-12-23-eco1.rst`).
-- `equiv`: the command does not decide the rotator multipliers of the layout
-  against those of the resynthesized netlist, also with its version 1.6d, a
-  tool item with the own proof standing in.
 - A compare path of a collar stuck at no-fail is seen neither by BIST nor, for
   the byte compares, by scan (R24, R28). The proposed TAP check run is not in
   1.1.
-- The kit's extra DRC rules found no marker in any part, but the command's
-  own run of them failed, because its front-end part was killed for memory
-  and passed only when run again outside the command; density was not
-  checked there.
+- In a four-state simulation a sticky fail bit takes an unknown compare as a
+  pass (R26); the two-state bench is not affected.
+- Density was not checked by the sign-off command's DRC runs.
 - The open items of 1.0 below on parasitics and size still stand.
 
 ## Release 1.0 targets and results
