@@ -127,7 +127,7 @@ SIGNOFF_FULL_DIR = build/signoff-full
 OWN_CHECKS = check-floorplan check-chains scanshift fourstate check-hold-buffers layout-equivalence
 OWN_CHECK_DIR = build/ownchecks
 
-.PHONY: signoff signoff-1.0 signoff-whole own-checks release release-1.0 extra-drc
+.PHONY: signoff signoff-1.0 signoff-whole own-checks release release-1.0 extra-drc density
 
 signoff-1.0: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
@@ -171,6 +171,19 @@ extra-drc: $(PNR_DIR)/final.gds
 	  -rd report=$(abspath $(EXTRA_DRC_DIR))/maximal.lyrdb -rd log=$(abspath $(EXTRA_DRC_DIR))/maximal.log \
 	  -rd run_mode=deep -rd threads=1 -rd no_recommended=false" $(EXTRA_DRC_DIR)/rules.log > /dev/null
 	python3 scripts/count_markers.py $(EXTRA_DRC_DIR)/maximal.lyrdb
+
+# The kit's density rules on the ECO layout, which no sign-off DRC run covers. The block carries no fill of its
+# own, so the minimum densities are met, or not, by the chip's fill step. The deck's script exits non-zero on
+# any marker, so the count of the report decides, and a missing or partial report fails.
+DENSITY_DIR ?= build/density
+
+density: $(ECO_PNR_DIR)/final.gds
+	rm -rf $(DENSITY_DIR)
+	@mkdir -p $(DENSITY_DIR)
+	-python3 $(KIT_DRC)/run_drc.py --path=$(abspath $<) --topcell=pandeirox_mbd --density_only --density_thr=4 \
+	  --run_dir=$(abspath $(DENSITY_DIR))/run > $(DENSITY_DIR)/run.log 2>&1
+	grep -h "Density %" $(DENSITY_DIR)/run/*_density.log | sed 's/.*: //' | tee $(DENSITY_DIR)/densities.txt
+	python3 scripts/count_markers.py $(DENSITY_DIR)/run/final_pandeirox_mbd_density.lyrdb
 
 clean:
 	rm -rf $(PNR_DIR) build/signoff-bench build/signoff-mutants build/signoff-coverage build/signoff-early-place

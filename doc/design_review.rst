@@ -129,14 +129,18 @@ the project's chain check on the first ECO layout.
         (``bist_ren``) stuck at 0 or            through ``read_due``; at 1,    0): ``+test=bist`` fails; stuck at 1 by
         at 1 passed BIST in 1.0                 writes drive the inverse and   reasoning and a harness outside this
                                                 the next read fails            repository
-   R24  The compare path stuck at no-  serious  open, present since 1.0: a TAP none yet; listed as open in
+   R24  The compare path stuck at no-  serious  open, present since 1.0. A TAP none yet; listed as open in
         fail (a byte's compare,                 check run that inverts the     :doc:`integration`
-        ``read_due``,                           expected read data, so that
-        ``read_sampled``,                       every fail bit must rise
-        ``compare``): BIST cannot see
-        it, and scan cannot see the
-        byte compares, which test mode
-        masks
+        ``read_due``,                           expected data would make every
+        ``read_sampled``,                       fail bit rise, so it covers
+        ``compare``): BIST cannot see           ``read_due``, ``read_sampled``
+        it, and scan cannot see the             and ``compare``. It cannot
+        byte compares, which test mode          reach one byte's compare,
+        masks                                   because the other seven bytes
+                                                mismatch too, so that needs
+                                                check writes through
+                                                ``A_BIST_BM`` that change one
+                                                bit at a time
    R25  A collar's ``bist_data``       minor    none in 1.1; the register is   scan chains (``make scanshift`` shifts
         register stuck: writes and              on a scan chain and            them); no fault-coverage figure exists for
         expected data follow it                 ``expected`` captures it       it

@@ -115,6 +115,14 @@ Signals use Metal1 to Metal5, and the block's power grid uses Metal5 and
 TopMetal1, so TopMetal2 is the only layer left for chip wiring over the
 block.
 
+The GDS has filler cells in its rows but no fill shapes. Alone, the block is
+under the kit's minimum densities on Activ (32.7% against 35%), on Metal1 to
+Metal5 (15.8% to 27.2% against 35%, and below 25% in some 800 um windows) and
+on both top metals (``make density``, ``runs/2026-12-24-density.rst``). The
+chip's fill step must therefore fill the block's area on every layer. The
+block's sign-off timing has no fill in its parasitics, so the chip's timing
+of the block must be run with the fill in place.
+
 Supply taps and IR drop
 -----------------------
 
@@ -399,7 +407,10 @@ Open items and estimates
   and the byte compares are not seen by scan either, because test mode masks
   them (:doc:`design_review`, R24 and R28). The proposed fix, a TAP check run
   that inverts the expected read data so that every fail bit must rise, is not
-  in release 1.1.
+  in release 1.1. It would cover ``read_due``, ``read_sampled`` and
+  ``compare``, but not one byte's compare, because the other bytes of the
+  word mismatch in the same read. That needs check writes through
+  ``A_BIST_BM`` that change one bit of the word at a time.
 - Power, IR drop and scan shift power are estimates, and the IR drop leaves
   out the chip's grid up to the taps (see Supply taps and IR drop).
 - The maximum and minimum RC views are scaled from the nominal extraction.
@@ -411,7 +422,11 @@ Open items and estimates
   are covered by the functional tests alone, not by scan.
 - The sign-off DRC ran without the kit's extra rules and without density
   checks, and the SRAMs are checked as black boxes. The extra rules were run
-  apart on the final GDS (``runs/2026-12-23-extra-drc.rst``).
+  apart on the release 1.1 GDS by the sign-off command, all six parts with no
+  marker (``runs/2026-12-24-release-1.1c.rst``).
+- The block has no fill, so the kit's density rules fail on it alone
+  (``make density``, ``runs/2026-12-24-density.rst``). Fill is left to the
+  chip (see Placement in the chip).
 - The equivalence proofs compare the netlists with ``scan_en`` at 0, and
   the chains are checked by the shift simulation (``make scanshift``).
 - A chain of two TAPs has not been simulated, because the testbench has only

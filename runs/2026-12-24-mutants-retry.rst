@@ -1,0 +1,35 @@
+Release 1.1 mutant check run again
+==================================
+
+The one open item of release 1.1 is the mutant check, held in
+``signoff/pending`` as a ``tool:`` row because the sign-off command's own
+proof of survivor 23 does not finish. The check was run again alone on the
+patched copy of ``c3cdd3b`` (the same sources as ``ca9034e``), with the
+sign-off command at version 1.6d:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants
+
+It took 386 s on a machine of 15 cores and gave the same draw and verdicts as
+the release run (lines of its log, with the paths shortened and wrapped):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 386 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved
+           equivalent, 2 set aside)
+           note: survivor 23 (all): complex_multiplier.sv:35: bit 10 of
+           'product_iq + product_qi' inverted in
+           'product_iq + product_qi + 32'sd16384'
+
+The command's proof of mutant 23 is an equivalence proof of the miter under a
+processor-time limit of 20 s (``prlimit --cpu=20`` in its
+``proofs/proof23.log.cmd``), and its log is empty, so the proof was stopped
+before any result. The control draw caught 19 of 20. Survivors 2, 7, 17 and
+21 of the full draw, and 93 of the control draw, are the same mutants as in
+``2026-12-24-release-1.1c.rst``.
+
+Nothing changed in the design, the benches or the draw. The pending row
+stands as a tool item, and ``make mutant-proof`` still stands in for the
+proof of survivor 23.

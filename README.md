@@ -82,14 +82,19 @@ Closed in 1.1:
 Open in 1.1:
 
 - `mutants`: 25 of 30 against 26, a tool item. The command's own proof of
-  survivor 23 does not finish, also with its version 1.6d, and the other four
-  survivors change no port (`runs/2026-12-23-eco1.rst`).
+  survivor 23 does not finish, also with its version 1.6d in a later run of
+  the mutant check alone (`runs/2026-12-24-mutants-retry.rst`), and the other
+  four survivors change no port (`runs/2026-12-23-eco1.rst`).
 - A compare path of a collar stuck at no-fail is seen neither by BIST nor, for
   the byte compares, by scan (R24, R28). The proposed TAP check run is not in
-  1.1.
+  1.1, and it would not reach one byte's compare, which the other bytes of
+  the word mask.
 - In a four-state simulation a sticky fail bit takes an unknown compare as a
   pass (R26); the two-state bench is not affected.
-- Density was not checked by the sign-off command's DRC runs.
+- The block has no fill, so the kit's density rules, which no sign-off DRC
+  run checks, fail on it alone: Activ 32.7% and Metal1 to Metal5 15.8% to
+  27.2% against minima of 35% (`make density`,
+  `runs/2026-12-24-density.rst`). Fill is left to the chip's fill step.
 - The open items of 1.0 below on parasitics and size still stand.
 
 ## Release 1.0 targets and results
@@ -195,6 +200,7 @@ sign-off.
 | `make handoff`, `make handoff-check` | database, DEF, GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and chain order of the 1.1 layout, and their comparison with it; `-1.0` for release 1.0 |
 | `make mutant-proof`, `make mutant-proof-control` | equivalence proof that mutant 23 leaves `complex_multiplier` unchanged, and the same check failing on a mutant that changes it |
 | `make extra-drc` | the kit's extra DRC rules on the 1.0 GDS, outside CI (hours on one core); `signoff/pandeirox_mbd_eco1_extra_drc.toml` runs them on the 1.1 GDS with `--only drc` |
+| `make density` | the kit's density rules on the 1.1 GDS, outside CI (about 20 minutes at four threads); fails on the block alone, which has no fill |
 | `make picture`, `make final-picture`, `make eco1-picture`, `make place-units` | layout pictures (1.0 placed and routed, the 1.1 ECO layout, units) |
 
 Every stage is redone when the content of its sources changes, never for a
