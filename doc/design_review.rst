@@ -13,9 +13,9 @@ sequencer's quiet cycles (the first read comes 512 operations into a run, and an
 interrupted run still sets every fail bit). Each finding below gives the
 failing case, its severity, the fix now in :doc:`spec`, and the test or run in
 this repository that covers it. Bench runs are named by their plusargs, as in
-``design.json``. Items marked open are listed in ``signoff/pending`` or
-``tb/pending`` until their run exists. R30 was not found by the review but by
-the project's chain check on the first ECO layout.
+``design.json``. Items marked open have no fix in the layout yet, and are
+listed among the open items of :doc:`integration`. R30 was not found by the
+review but by the project's chain check on the first ECO layout.
 
 .. table:: Findings
    :widths: 5 22 8 25 40

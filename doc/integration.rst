@@ -411,6 +411,10 @@ Open items and estimates
   ``compare``, but not one byte's compare, because the other bytes of the
   word mismatch in the same read. That needs check writes through
   ``A_BIST_BM`` that change one bit of the word at a time.
+- In a four-state simulation a collar's sticky fail bit takes an unknown
+  compare as a pass, so a macro never accessed since power-up reads as passing
+  there (:doc:`design_review`, R26). Two-state simulation and the silicon are
+  not affected.
 - Power, IR drop and scan shift power are estimates, and the IR drop leaves
   out the chip's grid up to the taps (see Supply taps and IR drop).
 - The maximum and minimum RC views are scaled from the nominal extraction.
