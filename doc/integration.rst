@@ -400,8 +400,9 @@ Open items and estimates
 ------------------------
 
 - The block is not signed off. The mutant score is 25 of 30 (83%) against
-  85%. The five survivors change no port under this specification
-  (``runs/2026-12-23-mutants.rst``).
+  85%, because the sign-off command's proof of survivor 23 does not finish.
+  ``make mutant-proof`` proves that survivor equivalent, and the other four
+  change no port under this specification (``runs/2026-12-23-eco1.rst``).
 - A fault that holds the compare path of a collar at no-fail (a byte's
   compare, ``read_due``, ``read_sampled`` or ``compare``) is not seen by BIST,
   and the byte compares are not seen by scan either, because test mode masks
