@@ -33,3 +33,22 @@ before any result. The control draw caught 19 of 20. Survivors 2, 7, 17 and
 Nothing changed in the design, the benches or the draw. The pending row
 stands as a tool item, and ``make mutant-proof`` still stands in for the
 proof of survivor 23.
+
+Third run, later the same day
+-----------------------------
+
+The check was run once more, on the same patched copy (work tree at
+``fc3a6e3``, whose sources equal ``ca9034e``'s), with the sign-off command
+still at version 1.6d, on eight cores and into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry2
+
+It took 484 s and again ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught, with the same survivors (2, 7, 17, 21 and 23 of the full draw, 93 of
+the control draw) and the same mutants set aside (4 and 24, 97 and 105). The
+first four columns of its ``mutants.csv`` equal those of the release run.
+``proofs/proof23.log`` is again empty under the same 20 s processor-time
+limit, so the command's proof of survivor 23 is still undecided, and the
+pending row stays a tool item.
