@@ -52,3 +52,19 @@ first four columns of its ``mutants.csv`` equal those of the release run.
 ``proofs/proof23.log`` is again empty under the same 20 s processor-time
 limit, so the command's proof of survivor 23 is still undecided, and the
 pending row stays a tool item.
+
+Proof time limit and ``patience``
+---------------------------------
+
+The sign-off command's help says that ``patience`` multiplies every tool's
+time-out. To find out whether it also lengthens the proofs, a trial
+configuration, equal to ``signoff/pandeirox_mbd_eco1.toml`` but with
+``patience = 30`` in place of 3, was run with ``--only mutants -j 8`` into a
+folder of its own (the sign-off command still at version 1.6d, work tree at
+``ccdee14``). After about nine minutes, 70 proof command lines had been
+written in its ``mutants/proofs`` folder, and every one held the same limit
+of 20 s of processor time (``prlimit --cpu=20``) as the runs with
+``patience = 3``. The run was then stopped before any verdict, and the trial
+configuration was not committed. The proof limit is therefore fixed in the
+command and no setting of the configuration reaches it, so the pending row
+stays a tool item.
