@@ -28,7 +28,8 @@ SIGNOFF PASS signs off. The one open item is a tool item of `signoff/pending`,
 tried again with the sign-off command's version 1.6d: the mutant score stays at
 25 of 30 against the 26 required, because the command's proof of the
 equivalent mutant 23 does not finish in the 20 s of processor time that it
-gives each proof. A decided proof of the project's equivalence checker stands
+gives each proof, a limit that the configuration's `patience` does not
+lengthen (a trial at 30, `runs/2026-12-24-mutants-retry.rst`). A decided proof of the project's equivalence checker stands
 in for it (`make mutant-proof`). The release run on the same layout gave
 SIGNOFF FAIL on the mutant score alone, 31 checks passed, and the hand-off
 views were built and checked (`runs/2026-12-24-release-1.1c.rst`).
