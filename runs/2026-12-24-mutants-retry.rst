@@ -154,3 +154,26 @@ byte for byte the same as the sixth run's, all four columns.
 ``proofs/proof23.log`` is empty again, under the same limit of 20 s of
 processor time in ``proofs/proof23.log.cmd``, so the command's proof of
 survivor 23 is still undecided and the pending row stays a tool item.
+
+Eighth run, a later session
+---------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``1e9d022``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry7
+
+It took 468 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught (mutant 5 proved equivalent by the command, as before), with the same
+survivors (2, 7, 17, 21 and 23 of the full draw, 93 of the control draw) and
+the same mutants set aside (4 and 24, 97 and 105). The first three columns of
+its ``mutants.csv`` equal those of the seventh run; in the fourth column,
+mutants 31 and 103 are caught by ``test=tap`` where the seventh run names
+``test=bist``, as between the fifth and sixth runs; both are caught in both
+runs. ``proofs/proof23.log`` is empty again, under the same limit of 20 s of
+processor time in ``proofs/proof23.log.cmd``, so the command's proof of
+survivor 23 is still undecided and the pending row stays a tool item.
