@@ -177,3 +177,26 @@ mutants 31 and 103 are caught by ``test=tap`` where the seventh run names
 runs. ``proofs/proof23.log`` is empty again, under the same limit of 20 s of
 processor time in ``proofs/proof23.log.cmd``, so the command's proof of
 survivor 23 is still undecided and the pending row stays a tool item.
+
+Ninth run, a later session
+--------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``c15b079``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry8
+
+It took 505 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught (mutant 5 proved equivalent by the command, as before), with the same
+survivors (2, 7, 17, 21 and 23 of the full draw, 93 of the control draw) and
+the same mutants set aside (4 and 24, 97 and 105). Its ``mutants.csv`` is
+byte for byte the same as the seventh run's; against the eighth run it
+differs only in the fourth column for mutants 31 and 103 (``test=bist``
+here, ``test=tap`` there), both caught in both runs.
+``proofs/proof23.log`` is empty again, under the same limit of 20 s of
+processor time in ``proofs/proof23.log.cmd``, so the command's proof of
+survivor 23 is still undecided and the pending row stays a tool item.
