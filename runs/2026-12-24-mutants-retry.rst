@@ -200,3 +200,31 @@ here, ``test=tap`` there), both caught in both runs.
 ``proofs/proof23.log`` is empty again, under the same limit of 20 s of
 processor time in ``proofs/proof23.log.cmd``, so the command's proof of
 survivor 23 is still undecided and the pending row stays a tool item.
+
+Tenth run, a later session
+--------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``396fd95``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry9
+
+It took 487 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught (mutant 5 proved equivalent by the command, as before), with the same
+survivors (2, 7, 17, 21 and 23 of the full draw, 93 of the control draw) and
+the same mutants set aside (4 and 24, 97 and 105). Against the ninth run, the
+first three and the fifth columns of its ``mutants.csv`` are the same; the
+fourth column, the test that caught the mutant, names ``test=workload`` for
+26 mutants where the ninth run names ``test=stress,case=malformed,seed=2``.
+All 26 are caught in both runs. In the clean bench of this run
+(``mutants/bench0``) the workload test took 0.382 s of wall time against
+0.426 s for the malformed stress test, where in the ninth run it was 0.332 s
+against 0.271 s, so the order in which the command tries the tests appears to
+follow these times; this was read from the logs, not from the command's
+source. ``proofs/proof23.log`` is empty again, under the same limit of 20 s
+of processor time in ``proofs/proof23.log.cmd``, so the command's proof of
+survivor 23 is still undecided and the pending row stays a tool item.
