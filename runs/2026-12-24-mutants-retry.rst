@@ -228,3 +228,32 @@ follow these times; this was read from the logs, not from the command's
 source. ``proofs/proof23.log`` is empty again, under the same limit of 20 s
 of processor time in ``proofs/proof23.log.cmd``, so the command's proof of
 survivor 23 is still undecided and the pending row stays a tool item.
+
+Eleventh run, a later session
+-----------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``6ad18b0``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry10
+
+It took 531 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught (mutant 5 proved equivalent by the command, as before), with the same
+survivors (2, 7, 17, 21 and 23 of the full draw, 93 of the control draw) and
+the same mutants set aside (4 and 24, 97 and 105). Against the tenth run, the
+first three and the fifth columns of its ``mutants.csv`` are the same; the
+fourth column, the test that caught the mutant, differs for 28 mutants, all
+caught in both runs: 26 name ``test=stress,case=malformed,seed=2`` where the
+tenth run names ``test=workload`` (as in the ninth run), and mutants 31 and
+103 name ``test=tap`` where the tenth run names ``test=bist``. In the clean
+bench of this run the workload test took 0.596 s of wall time against 0.536 s
+for the malformed stress test, and the TAP test 0.032 s against 0.071 s for
+the BIST test, which again fits the reading above that the faster test is
+named; this was read from the logs, not from the command's source.
+``proofs/proof23.log`` is empty again, under the same limit of 20 s of
+processor time in ``proofs/proof23.log.cmd``, so the command's proof of
+survivor 23 is still undecided and the pending row stays a tool item.
