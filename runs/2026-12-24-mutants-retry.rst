@@ -257,3 +257,26 @@ named; this was read from the logs, not from the command's source.
 ``proofs/proof23.log`` is empty again, under the same limit of 20 s of
 processor time in ``proofs/proof23.log.cmd``, so the command's proof of
 survivor 23 is still undecided and the pending row stays a tool item.
+
+Twelfth run, a later session
+----------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``c554778``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry11
+
+It took 523 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught (mutant 5 proved equivalent by the command, as before), with the same
+survivors (2, 7, 17, 21 and 23 of the full draw, 93 of the control draw) and
+the same mutants set aside (4 and 24, 97 and 105). Against the eleventh run,
+all five columns of its ``mutants.csv`` are the same, the catching test's
+name included, for all 55 rows (compared field by field with a short Python
+script reading both files). ``proofs/proof23.log`` is empty again, under the
+same limit of 20 s of processor time in ``proofs/proof23.log.cmd``, so the
+command's proof of survivor 23 is still undecided and the pending row stays a
+tool item.

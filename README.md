@@ -83,7 +83,7 @@ Closed in 1.1:
 Open in 1.1:
 
 - `mutants`: 25 of 30 against 26, a tool item. The command's own proof of
-  survivor 23 does not finish, also with its version 1.6d in ten later runs
+  survivor 23 does not finish, also with its version 1.6d in eleven later runs
   of the mutant check alone (`runs/2026-12-24-mutants-retry.rst`), and the other
   four survivors change no port (`runs/2026-12-23-eco1.rst`).
 - A compare path of a collar stuck at no-fail is seen neither by BIST nor, for
