@@ -121,7 +121,7 @@ and 18 of 20 in control logic.
    ======== ============================================= ===========================================
    Number   Mutant                                        1.0
    ======== ============================================= ===========================================
-   2        ``read_due`` of bank 7 never reset             new; ``bist_rst_n`` leaves its synchronizer
+   2        ``read_due`` of bank 7 never reset            new; ``bist_rst_n`` leaves its synchronizer
                                                           two edges after release, and each edge in
                                                           reset loads ``read_due`` from the reset
                                                           operation register, so no port shows it
@@ -130,8 +130,10 @@ and 18 of 20 in control logic.
    21       bank 1 port allow bit stuck at 1               survivor 21, the same reason
    23       bit 10 of the rotator weight sum               survivor 23, proved equivalent below
    93       ``ds_complete`` never reset (control)          survivor 93
-   97       loader ``row[3]`` stuck at 1 in the prologue   new in the control draw
-            (control)
+   97       loader ``row[3]`` stuck at 1 in the prologue  new in the control draw; ``row`` is cleared
+            (control)                                     on the edge that raises ``running``, and
+                                                          no output uses it in the prologue
+                                                          (``2026-12-24-mutants-retry.rst``)
    ======== ============================================= ===========================================
 
 Control mutants 95 and 111 are not in the 1.1 draw, which comes from each

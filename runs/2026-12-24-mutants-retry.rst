@@ -12,7 +12,8 @@ sign-off command at version 1.6d:
    signoff run signoff/pandeirox_mbd_eco1.toml --only mutants
 
 It took 386 s on a machine of 15 cores and gave the same draw and verdicts as
-the release run (lines of its log, with the paths shortened and wrapped):
+the ``make signoff`` run of the release clone (lines of its log, with the
+paths shortened and wrapped):
 
 .. code-block:: text
 
@@ -48,7 +49,10 @@ still at version 1.6d, on eight cores and into a folder of its own:
 It took 484 s and again ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
 caught, with the same survivors (2, 7, 17, 21 and 23 of the full draw, 93 of
 the control draw) and the same mutants set aside (4 and 24, 97 and 105). The
-first four columns of its ``mutants.csv`` equal those of the release run.
+first four columns of its ``mutants.csv`` equal those of the ``make signoff``
+run of the release clone; against the release run (``signoff run
+--release``) they differ in one row, mutant 97, set aside here and a survivor
+there (see the thirteenth run below).
 ``proofs/proof23.log`` is again empty under the same 20 s processor-time
 limit, so the command's proof of survivor 23 is still undecided, and the
 pending row stays a tool item.
@@ -280,3 +284,59 @@ script reading both files). ``proofs/proof23.log`` is empty again, under the
 same limit of 20 s of processor time in ``proofs/proof23.log.cmd``, so the
 command's proof of survivor 23 is still undecided and the pending row stays a
 tool item.
+
+Thirteenth run, a later session
+-------------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``178a44f``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry12
+
+It took 573 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught in the full draw (mutant 5 proved equivalent by the command, as
+before), with the same survivors (2, 7, 17, 21 and 23) and the same mutants
+set aside (4 and 24). ``proofs/proof23.log`` is empty again, under the same
+limit of 20 s of processor time in ``proofs/proof23.log.cmd``, so the
+command's proof of survivor 23 is still undecided and the pending row stays a
+tool item.
+
+The control draw differs: it passed at 18 of 20 caught (90%, at least 70%)
+with survivors 93 and 97 and only 105 set aside, where the twelfth run had
+19 of 20, survivor 93, and 97 and 105 set aside. Against the twelfth run,
+three rows of ``mutants.csv`` differ (compared field by field with a short
+Python script reading both files): mutant 97 is ``survived`` here and ``set
+aside`` there, and mutants 31 and 103 name ``test=bist`` here and
+``test=tap`` there, both caught in both runs.
+
+Mutant 97 holds bit 3 of the grid loader's ``row`` at 1 on the branch that
+keeps ``row`` during the prologue (``grid_loader.sv`` line 65). The
+command's log of the proof that would set it aside, ``proofs/spread97.log``,
+stops at 16.48 s of its own time count without a result, under the same limit
+of 20 s of processor time (``proofs/spread97.log.cmd``). In the third to
+twelfth runs, whose folders are still on the machine, the same proof ended
+``Property proved`` after 11.51 s to 17.37 s, so it lies close to that
+limit, and on this run it did not finish.
+
+Mutant 97 changes no port, which is its written reason: the search control
+issues ``load_start`` only from its idle state, which it reaches only after
+the loader's ``done``, one edge after ``running`` fell, so ``running`` is 0
+throughout every prologue (both share the core reset). ``row`` reaches the
+loader's outputs only through ``select_row`` and ``select_used``, which are
+taken into ``load_row`` and ``load_data`` and into the scale bits only while
+``select_valid``, the registered ``running``, is 1; and the last prologue
+cycle sets ``row`` to 0 on the same edge that raises ``running``. The
+mutated bit is therefore cleared before any output uses ``row``. No test at
+the ports can catch it, so no better test was written; this reason was
+worked from the RTL and was not proved by a tool.
+
+The release run of ``ca9034e`` (``signoff run --release``,
+``2026-12-24-release-1.1c.rst``) had the same outcome for mutant 97: its
+``spread97.log`` stops at 16.68 s without a result and its control draw
+passed at 18 of 20 with survivors 93 and 97. That record gave the control
+survivors of the ``make signoff`` run only, and the first and third runs above
+compared with that run; both records now say so.

@@ -162,6 +162,15 @@ A release allows nothing open, so the mutant row fails it, 25 of 30 against
 the 26 required. Every other check passed, equiv among them. Release 1.1 is
 therefore not signed off, on the mutant score alone.
 
+The release run's control draw passed at 18 of 20 (at least 70%), with
+survivors 93 and 97, where the ``make signoff`` run above had 19 of 20 with
+97 set aside: the command's proof that would set mutant 97 aside stopped at
+its limit of 20 s of processor time without a result (its ``spread97.log``
+ends at 16.68 s). Mutant 97 changes no port; its reason is written in
+``2026-12-24-mutants-retry.rst`` (thirteenth run). This paragraph was added
+after that later run, read from the release run's ``mutants.csv`` and proof
+log, which the first text of this record did not state.
+
 Hand-off
 --------
 
