@@ -340,3 +340,34 @@ The release run of ``ca9034e`` (``signoff run --release``,
 passed at 18 of 20 with survivors 93 and 97. That record gave the control
 survivors of the ``make signoff`` run only, and the first and third runs above
 compared with that run; both records now say so.
+
+Fourteenth run, a later session
+-------------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``0f18614``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry13
+
+It took 584 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught in the full draw (mutant 5 proved equivalent by the command, as
+before), with the same survivors (2, 7, 17, 21 and 23) and the same mutants
+set aside (4 and 24). ``proofs/proof23.log`` is empty again, under the same
+limit of 20 s of processor time in ``proofs/proof23.log.cmd``, so the
+command's proof of survivor 23 is still undecided and the pending row stays a
+tool item.
+
+The control draw is as in the thirteenth run: 18 of 20 caught (90%, at least
+70%), survivors 93 and 97, and 105 set aside. ``proofs/spread97.log`` stops
+again without a result, at 16.28 s of its own time count, under the same limit
+of 20 s of processor time. Against the thirteenth run, the ``number``,
+``draw``, ``verdict`` and ``change`` columns of ``mutants.csv`` are the same
+for all 54 rows (compared field by field with a short Python script reading
+both files); only the catching test's name differs, for 29 caught mutants:
+27 name ``test=malformed`` here where the thirteenth run names
+``test=stress,case=malformed,seed=2``, and mutants 31 and 103 name
+``test=tap`` here where it names ``test=bist``.

@@ -90,9 +90,10 @@ those of ``8cc5135`` in ``signoff.csv``.
    ``2026-12-24-release-1.1c.rst``      the patched synthesis follows 1.0's
                                         operator choices, equiv passes; release
                                         1.1 runs again on that layout
-   ``2026-12-24-mutants-retry.rst``     the mutant check alone again, twelve
-                                        times, same full draw and verdicts,
-                                        control mutant 97 once a survivor,
+   ``2026-12-24-mutants-retry.rst``     the mutant check alone again,
+                                        thirteen times, same full draw and
+                                        verdicts, control mutant 97 twice a
+                                        survivor,
                                         tool row stands
    ``2026-12-24-density.rst``           the kit's density rules on the 1.1
                                         GDS: fails without fill, left to the
