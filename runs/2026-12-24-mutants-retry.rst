@@ -371,3 +371,44 @@ both files); only the catching test's name differs, for 29 caught mutants:
 27 name ``test=malformed`` here where the thirteenth run names
 ``test=stress,case=malformed,seed=2``, and mutants 31 and 103 name
 ``test=tap`` here where it names ``test=bist``.
+
+Fifteenth run, a later session
+------------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``24fc3d4``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry14
+
+It took 601 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught in the full draw (mutant 5 proved equivalent by the command, as
+before), with the same survivors (2, 7, 17, 21 and 23) and the same mutants
+set aside (4 and 24). ``proofs/proof23.log`` is empty again, under the same
+limit of 20 s of processor time in ``proofs/proof23.log.cmd``, so the
+command's proof of survivor 23 is still undecided and the pending row stays a
+tool item.
+
+In the control draw the command's proof that sets mutant 97 aside finished
+this time: ``proofs/spread97.log`` ends ``Property proved`` at 16.57 s, under
+the same limit of 20 s of processor time. Mutant 97 was therefore set aside
+with 105, and mutant 111 was drawn in its place and caught by ``test=bist``;
+it holds ``bist_men`` of store collar 6 at 0, the production test escape of
+release 1.0 that the ECO closes. The control draw passed at 19 of 20 (95%, at
+least 70%), with survivor 93 alone. Against the twelfth and eleventh runs
+(``build/signoff-mutants-retry11`` and ``retry10``), all five columns of
+``mutants.csv`` are the same for all 55 rows, compared field by field with a
+short Python script reading the files. Against the fourteenth run, mutant 97
+changes from ``survived`` to ``set aside`` and row 111 is added; the other
+columns differ only in the catching test's name, for the same 29 mutants as
+listed there, each back to the name that the twelfth run gave.
+
+Across the fifteen runs the full draw, its verdicts and the empty proof of
+survivor 23 have not changed; only the control draw's mutant 97 depends on
+whether its set-aside proof ends inside the 20 s limit. Of the runs whose
+proof logs are still on the machine, it ended inside the limit in the third
+to twelfth runs and in this one, and did not in the release run of
+``ca9034e`` and the thirteenth and fourteenth runs.

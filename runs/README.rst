@@ -91,7 +91,7 @@ those of ``8cc5135`` in ``signoff.csv``.
                                         operator choices, equiv passes; release
                                         1.1 runs again on that layout
    ``2026-12-24-mutants-retry.rst``     the mutant check alone again,
-                                        thirteen times, same full draw and
+                                        fourteen times, same full draw and
                                         verdicts, control mutant 97 twice a
                                         survivor,
                                         tool row stands
