@@ -83,14 +83,14 @@ Closed in 1.1:
 Open in 1.1:
 
 - `mutants`: 25 of 30 against 26, a tool item. The command's own proof of
-  survivor 23 does not finish, also with its version 1.6d in fourteen later
+  survivor 23 does not finish, also with its version 1.6d in fifteen later
   runs of the mutant check alone (`runs/2026-12-24-mutants-retry.rst`), and
   the other four survivors change no port (`runs/2026-12-23-eco1.rst`). In the
-  release run and two of those runs the command's proof that sets control
+  release run and three of those runs the command's proof that sets control
   mutant 97 aside also stopped at its time limit, so the control draw passed
   at 18 of 20 (at least 70%) instead of 19 of 20; mutant 97 changes no port
-  either. In the latest run that proof finished, and the control draw caught
-  19 of 20, mutant 111 (the 1.0 escape) among them
+  either. In the other runs whose proof logs are kept that proof finished, and
+  the control draw caught 19 of 20, mutant 111 (the 1.0 escape) among them
   (`runs/2026-12-24-mutants-retry.rst`).
 - A compare path of a collar stuck at no-fail is seen neither by BIST nor, for
   the byte compares, by scan (R24, R28). The proposed TAP check run is not in
