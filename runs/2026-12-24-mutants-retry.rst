@@ -449,3 +449,41 @@ whether its set-aside proof ends inside the 20 s limit. Of the runs whose
 proof logs are still on the machine, it ended inside the limit in the third
 to twelfth runs and in the fifteenth, and did not in the release run of
 ``ca9034e`` and the thirteenth, fourteenth and sixteenth runs.
+
+Seventeenth run, a later session
+--------------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``78fd99f``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry16
+
+It took 494 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught in the full draw (mutant 5 proved equivalent by the command, as
+before), with the same survivors (2, 7, 17, 21 and 23) and the same mutants
+set aside (4 and 24). ``proofs/proof23.log`` is empty again (0 bytes), under
+the same limit of 20 s of processor time, so the command's proof of survivor
+23 is still undecided and the pending row stays a tool item.
+
+In the control draw the command's proof that sets mutant 97 aside stopped
+again: ``proofs/spread97.log`` ends at 16.75 s without a verdict, so mutant
+97 counts as a survivor, mutant 111 is not drawn, and the control draw passed
+at 18 of 20 (90%, at least 70%) with survivors 93 and 97. Compared field by
+field with a short Python script reading ``mutants.csv``: against the
+fourteenth run (``build/signoff-mutants-retry13``) all 54 rows are the same
+but for the catching test's name of mutants 31 and 103 (``test=bist`` here,
+``test=tap`` there); against the thirteenth run the catching test's name
+differs for 27 mutants and nothing else; against the sixteenth run it differs
+for those 29 mutants and nothing else; against the fifteenth run mutant 97
+changes from ``set aside`` to ``survived`` and row 111 is missing.
+
+Across the seventeen runs the full draw, its verdicts and the empty proof of
+survivor 23 have not changed; only the control draw's mutant 97 depends on
+whether its set-aside proof ends inside the 20 s limit. Of the runs whose
+proof logs are still on the machine, it ended inside the limit in the third
+to twelfth runs and in the fifteenth, and did not in the release run of
+``ca9034e`` and the thirteenth, fourteenth, sixteenth and seventeenth runs.
