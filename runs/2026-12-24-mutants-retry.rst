@@ -518,12 +518,13 @@ caught mutants (16 of the full draw, 10 of the control draw) this run names
 ``test=workload``, where every earlier run whose table is kept names a
 stress case of malformed input (``test=stress,case=malformed,seed=2`` or
 ``test=malformed``). Against the sixteenth run
-(``build/signoff-mutants-retry15``) those 26 names are the only difference; against the seventeenth run the
-catching test's name also differs for mutants 31 and 103 (``test=tap`` here,
-``test=bist`` there) and for one more mutant, 29 in all; against the
-fifteenth run mutant 97 also changes from ``set aside`` to ``survived`` and
-row 111 is missing. The command names one catching test for each caught
-mutant; the set of caught mutants is the same in all these runs.
+(``build/signoff-mutants-retry15``) those 26 names are the only difference;
+against the seventeenth run the catching test's name also differs for
+mutants 31 and 103 (``test=tap`` here, ``test=bist`` there) and for one more
+mutant, 29 in all; against the fifteenth run mutant 97 also changes from
+``set aside`` to ``survived`` and row 111 is missing. The command names one
+catching test for each caught mutant; the set of caught mutants is the same
+in all these runs.
 
 Across the eighteen runs the full draw, its verdicts and the empty proof of
 survivor 23 have not changed; only the control draw's mutant 97 depends on
@@ -532,3 +533,43 @@ proof logs are still on the machine, it ended inside the limit in the third
 to twelfth runs and in the fifteenth, and did not in the release run of
 ``ca9034e`` and the thirteenth, fourteenth, sixteenth, seventeenth and
 eighteenth runs.
+
+Nineteenth run, a later session
+-------------------------------
+
+The check was run once more, with the sign-off command still at version 1.6d
+(its files unchanged since the runs above), on the same patched copy (work
+tree at ``93beaff``, whose sources equal ``ca9034e``'s), on eight cores and
+into a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/pandeirox_mbd_eco1.toml --only mutants -j 8 --out build/signoff-mutants-retry18
+
+It took 605 s and ended ``OPEN mutants 1 of 2 items passed``, 25 of 30
+caught in the full draw (mutant 5 proved equivalent by the command, as
+before), with the same survivors (2, 7, 17, 21 and 23) and the same mutants
+set aside (4 and 24). ``proofs/proof23.log`` is empty again (0 bytes), under
+the same limit of 20 s of processor time, so the command's proof of survivor
+23 is still undecided and the pending row stays a tool item.
+
+In the control draw the command's proof that sets mutant 97 aside stopped
+again: ``proofs/spread97.log`` ends at 14.68 s without a verdict, so mutant
+97 counts as a survivor, mutant 111 is not drawn, and the control draw passed
+at 18 of 20 (90%, at least 70%) with survivors 93 and 97. This run's
+``mutants.csv`` is byte for byte the same as the sixteenth run's
+(``build/signoff-mutants-retry15``), checked with ``cmp``. Compared field by
+field with a short Python script, every verdict is the same as in the
+eighteenth run (``build/signoff-mutants-retry17``), and only the name of the
+catching test differs, for the same 26 caught mutants: this run names
+``test=stress,case=malformed,seed=2`` again where the eighteenth named
+``test=workload``. Against the seventeenth run the catching test's name
+differs for 29 mutants and nothing else; against the fifteenth run mutant 97
+changes from ``set aside`` to ``survived`` and row 111 is missing.
+
+Across the nineteen runs the full draw, its verdicts and the empty proof of
+survivor 23 have not changed; only the control draw's mutant 97 depends on
+whether its set-aside proof ends inside the 20 s limit. Of the runs whose
+proof logs are still on the machine, it ended inside the limit in the third
+to twelfth runs and in the fifteenth, and did not in the release run of
+``ca9034e`` and the thirteenth, fourteenth and sixteenth to nineteenth runs.

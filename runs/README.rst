@@ -91,9 +91,9 @@ those of ``8cc5135`` in ``signoff.csv``.
                                         operator choices, equiv passes; release
                                         1.1 runs again on that layout
    ``2026-12-24-mutants-retry.rst``     the mutant check alone again,
-                                        seventeen times, same full draw
+                                        eighteen times, same full draw
                                         and verdicts, control mutant 97
-                                        five times a survivor,
+                                        six times a survivor,
                                         tool row stands
    ``2026-12-24-density.rst``           the kit's density rules on the 1.1
                                         GDS: fails without fill, left to the

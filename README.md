@@ -83,10 +83,10 @@ Closed in 1.1:
 Open in 1.1:
 
 - `mutants`: 25 of 30 against 26, a tool item. The command's own proof of
-  survivor 23 does not finish, also with its version 1.6d in seventeen later
+  survivor 23 does not finish, also with its version 1.6d in eighteen later
   runs of the mutant check alone (`runs/2026-12-24-mutants-retry.rst`), and
   the other four survivors change no port (`runs/2026-12-23-eco1.rst`). In the
-  release run and five of those runs the command's proof that sets control
+  release run and six of those runs the command's proof that sets control
   mutant 97 aside also stopped at its time limit, so the control draw passed
   at 18 of 20 (at least 70%) instead of 19 of 20; mutant 97 changes no port
   either. In the other runs whose proof logs are kept that proof finished, and
