@@ -77,7 +77,7 @@ reason = "each sticky fail bit crosses into tck through its own two-stage synchr
 scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.*"]
-reason = "trst_n is the TAP's own asynchronous reset, asserted at power-up and released while tck is held, as IEEE 1149.1 expects"
+reason = "trst_n is the TAP's own asynchronous reset, asserted at power-up; the state register has no release synchronizer in tck, so trst_n is released with tms high or with tck held, as the integration notes require (IEEE 1149.1 recommends tms high while TRST* rises), and no state bit can leave reset apart from the others"
 
 [[crossing]]
 scheme = "reset"
