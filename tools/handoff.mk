@@ -1,7 +1,7 @@
-# The views are those of the release 1.1 ECO layout. make handoff-1.0 builds release 1.0's into their own
-# folder from the 1.0 layout.
+# The views are those of the release 1.2 ECO layout. make handoff-1.0 builds release 1.0's into their own
+# folder from the 1.0 layout, and HANDOFF_PNR_DIR=build/eco1/pnr HANDOFF_DIR=build/handoff-1.1 release 1.1's.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_PNR_DIR ?= build/eco1/pnr
+HANDOFF_PNR_DIR ?= build/eco2/pnr
 HANDOFF_MODES = func shift capture bist tap
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_COMPARE_MODES = func shift
