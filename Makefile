@@ -90,20 +90,20 @@ place-units: $(PNR_DIR)/4_place.def scripts/placement_units.py
 	  --units $(PNR_DIR)/reports/4_place_units.tsv > $(PNR_DIR)/reports/4_place_units.txt
 
 # What CI runs on every landing, in two sides run at once: the layout chain with the checks that hang on
-# it and the release 1.1 ECO through detailed routing, and the checks that need only the sources, with the
-# ECO configuration's lock, design and bench and the proof of mutant 23. The patched copy of the sources
-# is made first, because both sides read it. Each side has its own job slots, so the layout chain,
+# it and the release 1.1 and 1.2 ECOs to the final 1.2 database, and the checks that need only the sources,
+# with the 1.2 configuration's lock, design and bench and the proof of mutant 23. The patched copies of the
+# sources are made first, because both sides read them. Each side has its own job slots, so the layout chain,
 # the longest, never waits for a free slot. Thread counts are pinned (PNR_THREADS, SIGNOFF_JOBS, the
 # simulator's 4).
 CHECK_LAYOUT = layout-check check-hold-buffers place early check-floorplan check-chains scanshift equivalence \
-  build/eco1/pnr/2_route.odb
-CHECK_SOURCES = mutants coverage bench model fourstate probes eco1-bench mutant-proof mutant-proof-control
+  eco2-timing
+CHECK_SOURCES = mutants coverage bench model fourstate probes eco2-bench mutant-proof mutant-proof-control
 
 .PHONY: check-layout check-sources
 
 check:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory eco1-src
+	@$(MAKE) --no-print-directory eco1-src eco2-src
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 check-sources > build/check-sources.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory -j 2 check-layout || status=1; \
@@ -114,11 +114,14 @@ check-layout: $(CHECK_LAYOUT)
 
 check-sources: $(CHECK_SOURCES)
 
-# Sign-off of release 1.1: the 1.0 layout from the netlist to its routed database, the functional ECO of
-# eco/ on it to GDS, the whole sign-off of the ECO configuration and beside it the project's own checks on
-# the ECO database (tools/stages_eco1.mk). It fails unless the verdict is SIGNOFF PASS and every own check
-# passed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-signoff: eco1-signoff
+# Sign-off of release 1.2: the 1.0 layout from the netlist to its routed database, the release 1.1 ECO on
+# it (tools/stages_eco1.mk), the release 1.2 ECO on that to GDS, the whole sign-off of the 1.2 configuration
+# and beside it the project's own checks on the 1.2 database (tools/stages_eco2.mk). It fails unless the
+# verdict is SIGNOFF PASS and every own check passed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# signoff-1.1 and signoff-1.0 do the same for the earlier releases.
+signoff: eco2-signoff
+
+signoff-1.1: eco1-signoff
 
 # Sign-off of release 1.0: its layout to GDS, the whole sign-off command, and beside it the project's own
 # checks. Every check runs even after a failure, and the target fails when any of them failed.
@@ -127,7 +130,7 @@ SIGNOFF_FULL_DIR = build/signoff-full
 OWN_CHECKS = check-floorplan check-chains scanshift fourstate check-hold-buffers layout-equivalence
 OWN_CHECK_DIR = build/ownchecks
 
-.PHONY: signoff signoff-1.0 signoff-whole own-checks release release-1.0 extra-drc density
+.PHONY: signoff signoff-1.1 signoff-1.0 signoff-whole own-checks release release-1.1 release-1.0 extra-drc density
 
 signoff-1.0: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	@status=0; \
@@ -153,7 +156,9 @@ own-checks:
 	done; cat $(OWN_CHECK_DIR)/summary.txt; exit $$status
 
 # the release bars; nothing may be open
-release: eco1-release
+release: eco2-release
+
+release-1.1: eco1-release
 
 release-1.0: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 	signoff run -j $(SIGNOFF_FULL_JOBS) signoff/pandeirox_mbd.toml --release --out build/signoff-release > build/signoff-release.log 2>&1; \
@@ -172,12 +177,12 @@ extra-drc: $(PNR_DIR)/final.gds
 	  -rd run_mode=deep -rd threads=1 -rd no_recommended=false" $(EXTRA_DRC_DIR)/rules.log > /dev/null
 	python3 scripts/count_markers.py $(EXTRA_DRC_DIR)/maximal.lyrdb
 
-# The kit's density rules on the ECO layout, which no sign-off DRC run covers. The block carries no fill of its
+# The kit's density rules on the release 1.2 layout, which no sign-off DRC run covers. The block carries no fill of its
 # own, so the minimum densities are met, or not, by the chip's fill step. The deck's script exits non-zero on
 # any marker, so the count of the report decides, and a missing or partial report fails.
 DENSITY_DIR ?= build/density
 
-density: $(ECO_PNR_DIR)/final.gds
+density: $(ECO2_PNR_DIR)/final.gds
 	rm -rf $(DENSITY_DIR)
 	@mkdir -p $(DENSITY_DIR)
 	-python3 $(KIT_DRC)/run_drc.py --path=$(abspath $<) --topcell=pandeirox_mbd --density_only --density_thr=4 \
