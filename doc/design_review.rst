@@ -15,7 +15,9 @@ failing case, its severity, the fix now in :doc:`spec`, and the test or run in
 this repository that covers it. Bench runs are named by their plusargs, as in
 ``design.json``. Items marked open have no fix in the layout yet, and are
 listed among the open items of :doc:`integration`. R30 was not found by the
-review but by the project's chain check on the first ECO layout.
+review but by the project's chain check on the first ECO layout. R31, and the
+stopped-``tck`` case of R19, were found after release 1.1 by reading the TAP
+against IEEE 1149.1, and are fixed by release 1.2.
 
 .. table:: Findings
    :widths: 5 22 8 25 40
@@ -104,10 +106,15 @@ review but by the project's chain check on the first ECO layout.
         parsed as a header                      into discarding                configuration packet, then the
                                                                                ``framing`` case; fails on the parser
                                                                                without ``in_first``
-   R19  Test-Logic-Reset through       minor    none needed: the mode          ``+test=tap``: five ``tms`` ones clear
-        ``tms`` left the mode bits              register is cleared in         the mode; ``+test=modes``: the core
-        set                                     Test-Logic-Reset, however      returns to ``func`` that way
-                                                reached
+   R19  Test-Logic-Reset through       serious  1.0: the mode register is      ``+test=tap``: five ``tms`` ones clear
+        ``tms`` left the mode bits              cleared in Test-Logic-Reset,   the mode; ``+test=modes``: the core
+        set; with ``tck`` stopped low           however reached, on the        returns to ``func`` that way;
+        after the fifth falling edge            rising edge after it, which a  ``+test=tap`` of the 1.2 bench:
+        from Shift-DR, Pause-DR,                stopped ``tck`` never gives;   ``tck`` stopped after the fifth falling
+        Capture-DR or Shift-IR they             1.2: on the falling edge in    edge from each of those states, and a
+        stayed set until the next               it                             dataset searched after the exits from
+        rising edge                                                            Shift-DR; fault ``eco2_tap_rising_mode``
+                                                                               fails it
    R20  A collar's enable register     serious  1.1: a ``read_due`` register   fault ``eco1_collar_enable_stuck``:
         (``bist_men``) stuck at 0: the          per collar schedules every     ``+test=bist`` fails (faults check of the
         macro is never accessed and             compare from the controller's  1.1 sign-off run); mutant draw of the
@@ -169,4 +176,9 @@ review but by the project's chain check on the first ECO layout.
         collars, so their chain links           its collar's ``read_sampled``  ``read_sampled``
         passed 300 um without a lockup
         latch
+   R31  A MODE write with ``tck``      serious  1.2: the instruction, MODE and ``+test=tap`` of the 1.2 bench: the
+        stopped low in Update-DR took           the BIST_START request update  core is held from the third ``clk`` edge
+        effect only on the next rising          on the falling edge in         after the falling edge, with ``tck``
+        edge, where IEEE 1149.1                 Update-IR and Update-DR        stopped; fault ``eco2_tap_rising_mode``
+        updates on the falling edge                                            fails it
    ==== ============================== ======== ============================== ==========================================

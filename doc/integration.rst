@@ -207,7 +207,11 @@ corner, with a worst setup slack of +0.122 ns (slow) and a worst hold slack of
 Both resets must be asserted at power-up. ``trst_n`` is needed there because
 the mode register has no power-on value of its own. After power-up either
 reset may be asserted at any time and in any order, and :doc:`interface`
-gives the effect of each one at the ports.
+gives the effect of each one at the ports. Release ``trst_n`` with ``tms``
+high, or with ``tck`` held: the TAP's state register takes ``trst_n`` without
+a release synchronizer, so a release close to a rising ``tck`` edge with
+``tms`` low can leave the controller one state away from the chip's other
+TAPs until a Test-Logic-Reset by ``tms``.
 
 Ingress source
 --------------
@@ -215,8 +219,8 @@ Ingress source
 The ingress stream takes 68 of the signal pins. The correlator array must
 drive ``in_first`` high on the header beat of every packet and low on every
 other beat, within the same 3.2 ns as ``in_valid`` and ``in_last``. Where the
-source is not reset with the block, it must hold its beat through ``rst_n``,
-as valid/ready requires, and then go on with the same stream. The block
+source is not reset with the block, it must hold its beat through ``rst_n``
+and then go on with the same stream. The block
 drops the rest of an interrupted packet without counting an error and takes
 the next header whole, so no packet needs to be sent again. A core reset
 still returns the configuration sets to their reset value and loses the
@@ -297,7 +301,8 @@ A scan session runs as follows.
 4. Capture with ``scan_en`` low and one or more ``clk`` pulses at 8 ns.
 5. Unload each response while the next pattern is loaded.
 6. End the session with ``trst_n`` asserted for at least three ``tck``
-   cycles, which also returns the mode to func.
+   cycles, which also returns the mode to func. Release ``trst_n`` with
+   ``tms`` high, or with ``tck`` held.
 
 ``scan_en`` and ``scan_in`` are timed only in shift, against a 40 ns cycle.
 The first capture edge must therefore follow the last shift edge by at least

@@ -39,7 +39,8 @@ Ports
 A beat or a word is transferred in a cycle where its valid and ready are both
 high at the rising edge of ``clk``. The block holds ``out_valid``, ``out_last``
 and ``out_data`` steady until the word is taken. The source of the ingress
-stream may raise and drop ``in_valid`` at any beat. ``in_ready`` and
+stream may raise and drop ``in_valid`` at any beat, and ``in_valid`` may also
+fall before its beat is taken. ``in_ready`` and
 ``out_valid`` are low while ``rst_n`` is asserted and until its synchronizer
 has released, so no transfer happens while the logic behind a port is in
 reset. The bench's budgets at the ports are in :doc:`spec`.
@@ -103,14 +104,18 @@ abandoned dataset, and the next index after each correct period.
    any other index                    packet discarded, partial dataset
                                       abandoned, one error
    body shorter or longer than 256    partial dataset abandoned, one error
+   last body beat without ``in_last`` partial dataset abandoned, one error on
+                                      that beat
    ================================== ==========================================
 
 An abandoned dataset is never searched, and its store half is reused. A period
 0 packet that abandons a partial dataset counts one error for the abandonment,
-besides any error of its own. Every malformed packet counts one error: an
+besides any error of its own. Any other malformed packet leaves a partial
+dataset open. Every malformed packet counts one error: an
 unknown type, a header with ``in_last`` set, a beat without ``in_first`` where
 a header is due, a body that ends early (at ``in_last`` or at the next
 ``in_first``) or goes on past its length (the extra beats are discarded), a
+body whose last beat lacks ``in_last`` (the error counts on that beat), a
 configuration with P of 0 or above 64, and a period index out of order. A
 configuration packet loads the pending set only when it has been taken whole
 and correct, so a malformed one never changes it. The error count of a dataset
@@ -238,9 +243,11 @@ The TAP follows IEEE 1149.1. Its controller runs on the rising edge of
 ``tck`` and is reset asynchronously by ``trst_n``. ``tdo`` comes from a flop on
 the falling edge and is low outside Shift-IR and Shift-DR. The instruction
 register has 4 bits, captures 0001 and shifts least significant bit first.
-Instruction and data registers update on the rising edge that leaves
-Update-IR or Update-DR. Test-Logic-Reset, reached by ``trst_n`` or by five
-clocks with ``tms`` high, selects IDCODE and clears the mode register. The
+Instruction and data registers update on the falling edge of ``tck`` in
+Update-IR or Update-DR, as IEEE 1149.1 asks, so ``tck`` may stop low in any
+state. Test-Logic-Reset, reached by ``trst_n`` or by five clocks with ``tms``
+high, selects IDCODE and clears the mode register, at once under ``trst_n``
+and on the falling edge of ``tck`` in that state otherwise. The
 block has no boundary register, so the chip's boundary scan lies outside it.
 
 .. table:: Instruction map
@@ -263,11 +270,13 @@ from the request until that run ends. A BIST_START update while a run is
 outstanding is ignored. A run requested while ``test_mode`` is set, or while
 ``bist_mode`` is clear, ends at once with every fail bit set, and so does a run
 during which ``bist_mode`` falls or ``test_mode`` rises. Because the mode bits
-reach ``clk`` through synchronizers, BIST_START must follow the MODE update by
-at least two ``tck`` cycles, which an ordinary IR and DR scan always gives. Fail bit i (BIST_STATUS bit i+1) belongs
+reach ``clk`` through synchronizers, the BIST_START update must follow the MODE
+update by at least two ``tck`` cycles, which an ordinary IR and DR scan always
+gives. Fail bit i (BIST_STATUS bit i+1) belongs
 to grid bank Bi for i from 0 to 7 and to store macro S(i-8) for i from 8 to 15.
-The fail bits are stable while ``done`` is 1. After ``rst_n`` alone the status
-is unchanged and no run starts.
+The fail bits are stable while ``done`` is 1, and a run that starts clears
+every fail bit. After ``rst_n`` alone the status is unchanged and no run
+starts.
 
 Modes are selected through MODE: 00 is ``func``, 01 ``test_mode`` for scan
 shift and capture (with ``scan_en``), 10 ``bist``. With both bits set the
@@ -298,8 +307,15 @@ Resets
             the third ``clk`` edge after the MODE update; every exit from
             ``test_mode`` or ``bist_mode`` (a MODE update, Test-Logic-Reset or
             ``trst_n``) resets the core for two cycles, so ``in_ready`` and
-            ``out_valid`` are low up to the fourth ``clk`` edge after the update
-            and beats are taken from the fifth; the sequence number restarts at 0
+            ``out_valid`` are low up to the fifth ``clk`` edge after the update,
+            and beats are taken from the sixth; after an exit from ``test_mode``
+            they carry no meaning before the third; after ``trst_n`` the edges
+            count from its assertion, and ``in_ready`` rises on the third; the
+            update is the falling ``tck`` edge of Update-DR or Test-Logic-Reset;
+            the sequence number restarts at 0. When ``trst_n`` falls within two
+            ``clk`` edges of a MODE update into ``bist`` or ``test_mode``, the
+            core may never see the mode and is then not reset; later it is
+            reset as on any exit, never in part
    ======== ===================================================================
 
 In ``test_mode`` the core sees ``rst_n`` directly and the streams carry no
@@ -308,9 +324,9 @@ low, until the fifth ``clk`` edge after ``test_mode`` is cleared. Scan shifting
 loads the BIST controller, the collars' fail bits and the ``clk`` ends of the
 start and done toggles, so ``trst_n`` must be asserted after a scan session
 before BIST is run or its status is read.
-Test-Logic-Reset clears the mode register on the ``tck`` edge after the
-controller enters it, which from Run-Test/Idle is the fourth clock with ``tms``
-high.
+Test-Logic-Reset clears the mode register on the falling edge of ``tck``
+after the controller enters it, which from Run-Test/Idle follows the third
+rising edge with ``tms`` high.
 
 ``trst_n`` must be asserted at power-up, because the mode register has no
 power-on value of its own. SRAM contents are never reset.
