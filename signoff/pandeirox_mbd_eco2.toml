@@ -138,15 +138,16 @@ extra_rules = false
 # ECO size: eight TAP registers move to the falling edge of tck, which reconnects their clock pins and
 # renames them; one inverter, a copy of the one that clocks tdo, drives them, since the fanout limit of 8
 # bars hanging them on tdo's. The patch stage adds that inverter alone (its load repair added nothing),
-# and the finish stage found no setup or hold miss in any mode at either corner and repaired nothing:
-# 1 cell added, none removed.
+# and the finish stage found no setup or hold miss in any mode at either corner and repaired nothing.
+# The figures count a renamed register as removed under its 1.1 name and added under its 1.2 name, so
+# the bounds are the eight registers and the inverter added, and the eight registers removed.
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 9
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 8
 
 # BIST of all 16 macros, as for 1.0 and 1.1
 [[goal]]
