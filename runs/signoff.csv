@@ -41,3 +41,24 @@ pandeirox_mbd_eco1,setup_slack_ns,0.165262
 pandeirox_mbd_eco1,synth_cells,85066
 pandeirox_mbd_eco1,timed_endpoints,140231
 pandeirox_mbd_eco1,wire_length_um,7.46605e+06
+pandeirox_mbd_eco2,bench_bist_cycles,5183
+pandeirox_mbd_eco2,bench_column_pass_end_ns,214772
+pandeirox_mbd_eco2,bench_column_pass_start_ns,206652
+pandeirox_mbd_eco2,bench_cycles,47797
+pandeirox_mbd_eco2,bench_lanes,4
+pandeirox_mbd_eco2,bench_search_cycles,14533
+pandeirox_mbd_eco2,bench_stall_cycles,0
+pandeirox_mbd_eco2,cell_area_um2,1.61755e+06
+pandeirox_mbd_eco2,core_area_um2,5.56356e+06
+pandeirox_mbd_eco2,die_area_um2,5.69478e+06
+pandeirox_mbd_eco2,excepted_endpoints,15710
+pandeirox_mbd_eco2,exceptions,21
+pandeirox_mbd_eco2,hold_slack_ns,0.069595
+pandeirox_mbd_eco2,max_delays_ns,8
+pandeirox_mbd_eco2,period_ns,8
+pandeirox_mbd_eco2,power_mw,160.471
+pandeirox_mbd_eco2,search_lane_cycles,58132
+pandeirox_mbd_eco2,setup_slack_ns,0.165262
+pandeirox_mbd_eco2,synth_cells,85196
+pandeirox_mbd_eco2,timed_endpoints,140231
+pandeirox_mbd_eco2,wire_length_um,7.46618e+06
