@@ -19,6 +19,17 @@ block (``make handoff-check``: all 490 compared port arcs within tolerance). Its
 and the chain lengths are given in ``runs/2026-12-23-release-1.1.rst`` and
 below. Release 1.1 is not signed off either.
 
+Release 1.2 is a functional ECO of the 1.1 layout, which makes the TAP update
+its instruction, MODE and BIST_START registers on the falling edge of ``tck``
+in Update-IR and Update-DR, and clear the mode on the falling edge in
+Test-Logic-Reset, so that ``tck`` may stop low in any state (:doc:`interface`,
+TAP). It keeps the outline, pins, pin order, clock tree and placement of 1.1
+but for those eight registers, which keep their places and take their clock
+from one added inverter, and it adds no scan flop. Its sign-off, which
+also ended on the mutant item alone, and its hand-off views, built by
+``make handoff`` from the 1.2 layout, are given in
+``runs/2026-12-25-release-1.2.rst``. Release 1.2 is not signed off either.
+
 The 1.0 run ended in SIGNOFF OPEN, so the block is not signed off. Every check
 passed but the mutant check, which caught 25 of 30 mutants against the 26
 required and is listed in ``signoff/pending``. Timing in every mode, power
@@ -188,7 +199,9 @@ port registers, so the chip's clock tree must treat the block as a sink with
 the insertion delay above. Setup uncertainty is 250 ps and hold uncertainty
 50 ps on both clocks. In the sign-off run all five modes met timing at every
 corner, with a worst setup slack of +0.122 ns (slow) and a worst hold slack of
-+0.070 ns (fast).
++0.070 ns (fast). On the release 1.2 layout they are +0.165 ns and +0.070 ns
+(``runs/2026-12-25-release-1.2.rst``), and the TAP's falling-edge registers
+keep at least 6.7 ns of setup slack.
 
 .. table:: Resets
    :widths: 12 20 68
@@ -352,7 +365,9 @@ collar's ``read_sampled``; in the ECO layouts of ``8cc5135`` and ``ca9034e`` eac
 after which stitching places a lockup latch. (A first ECO layout, which left the new flops
 to the legalizer, had four of them 400 to 470 um away, without lockup
 latches; the chain check failed it.) The hand-off chain file of
-``make handoff-chains`` gives the order of release 1.1.
+``make handoff-chains`` gives the order of release 1.1. Release 1.2 changes
+no chain: its eight changed registers are TAP registers in ``tck``, which are
+off the chains (``make eco2-chains``).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -372,8 +387,10 @@ A BIST run tests all 16 macros in parallel with March C- at 125 MHz.
 6. Load IR with MODE and DR with 00 to return to func. The core then gets a
    reset of two cycles.
 
-In the testbench (``test=bist``) done was seen 5,181 ``clk`` cycles after the
-BIST_START update, against the target of 6,000. The figure counts up to the
+In the release 1.2 testbench (``test=bist``) done was seen 5,183 ``clk``
+cycles after the falling ``tck`` edge of the BIST_START update, against the
+target of 6,000 (5,181 in 1.0 and 1.1, whose update came half a ``tck`` cycle
+later). The figure counts up to the
 poll that read done, so the run itself is a little shorter. A tester that
 waits instead of polling should wait at least 6,000 ``clk`` cycles and then
 read the whole status, whose done bit shows whether the run had ended. BIST
@@ -404,8 +421,9 @@ a write enable stuck at 1. Release 1.0 passed BIST with either fault
 Open items and estimates
 ------------------------
 
-- The block is not signed off. The mutant score is 25 of 30 (83%) against
-  85%, because the sign-off command's proof of survivor 23 does not finish.
+- The block is not signed off. The mutant score of release 1.2, as of 1.1, is
+  25 of 30 (83%) against 85%, because the sign-off command's proof of
+  survivor 23 does not finish.
   ``make mutant-proof`` proves that survivor equivalent, and the other four
   change no port under this specification (``runs/2026-12-23-eco1.rst``).
 - A fault that holds the compare path of a collar at no-fail (a byte's
@@ -413,7 +431,7 @@ Open items and estimates
   and the byte compares are not seen by scan either, because test mode masks
   them (:doc:`design_review`, R24 and R28). The proposed fix, a TAP check run
   that inverts the expected read data so that every fail bit must rise, is not
-  in release 1.1. It would cover ``read_due``, ``read_sampled`` and
+  in release 1.1 or 1.2. It would cover ``read_due``, ``read_sampled`` and
   ``compare``, but not one byte's compare, because the other bytes of the
   word mismatch in the same read. That needs check writes through
   ``A_BIST_BM`` that change one bit of the word at a time.
@@ -432,8 +450,9 @@ Open items and estimates
   are covered by the functional tests alone, not by scan.
 - The sign-off DRC ran without the kit's extra rules and without density
   checks, and the SRAMs are checked as black boxes. The extra rules were run
-  apart on the release 1.1 GDS by the sign-off command, all six parts with no
-  marker (``runs/2026-12-24-release-1.1c.rst``).
+  apart on the release 1.1 and 1.2 GDS by the sign-off command, all six parts
+  with no marker (``runs/2026-12-24-release-1.1c.rst``,
+  ``runs/2026-12-25-release-1.2.rst``).
 - The block has no fill, so the kit's density rules fail on it alone
   (``make density``, ``runs/2026-12-24-density.rst``). Fill is left to the
   chip (see Placement in the chip).

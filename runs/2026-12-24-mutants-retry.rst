@@ -573,3 +573,21 @@ whether its set-aside proof ends inside the 20 s limit. Of the runs whose
 proof logs are still on the machine, it ended inside the limit in the third
 to twelfth runs and in the fifteenth, and did not in the release run of
 ``ca9034e`` and the thirteenth, fourteenth and sixteenth to nineteenth runs.
+
+Release 1.2, a later session
+----------------------------
+
+The pending row was tried again through the release 1.2 configuration,
+whose patched copy adds the TAP patch to the 1.1 copy, on a new machine of
+the same kind, with the sign-off command still at version 1.6d
+(``runs/2026-12-25-release-1.2.rst``). The mutant check run alone on the
+working tree (``signoff run signoff/pandeirox_mbd_eco2.toml --only mutants
+-j 6``, 776 s) and the ``make signoff`` runs of the clean checkout drew the
+same 30 and 20 mutants with the same verdicts as the 1.1 runs in which 97's
+proof finished: survivors 2, 7, 17, 21 and 23, set aside 4 and 24, 5
+equivalent, control 19 of 20 with survivor 93 and 97 and 105 set aside; in
+each of these runs, the release run of the clean checkout among them, the
+command reported 97 and 105 as "set aside by rule, without proof".
+``proofs/proof23.log`` was empty in each of them, so the 1.1 row stands as a
+tool item, and the 1.2 configuration has its own row with the same reason.
+The 1.1 configuration's check was not run again in that session.

@@ -28,6 +28,8 @@ stage did not produce the figure.
    signoff 1.1b ``8cc5135`` sign-off   +0.162   0        +0.070    0        0      1.618 (all modes)
    ECO 1.1 c    ``ca9034e`` final      +0.29    0        +0.05     0        0      1.618
    signoff 1.1c ``ca9034e`` sign-off   +0.165   0        +0.070    0        0      1.618 (all modes)
+   ECO 1.2      ``21b7aad`` final      +0.29    0        +0.05     0        0      1.618
+   signoff 1.2  ``763f14c`` sign-off   +0.165   0        +0.070    0        0      1.618 (all modes)
    ============ =========== ========== ======== ======== ========= ======== ====== ===============
 
 Synthesis slack is the synthesizer's layout estimate. Placement slack uses
@@ -50,7 +52,10 @@ beside their collars, from ``make signoff`` in a clean checkout; its figures
 replace those of ``16c65d2`` in ``signoff.csv``. The rows ECO 1.1 c and
 signoff 1.1c are the same for the ECO layout of ``ca9034e``, whose patched
 synthesis builds its operators as the 1.0 synthesis did; its figures replace
-those of ``8cc5135`` in ``signoff.csv``.
+those of ``8cc5135`` in ``signoff.csv``. The rows ECO 1.2 and signoff 1.2 are
+the same for the release 1.2 ECO on the 1.1 layout, from ``make signoff`` in
+a clean checkout, recorded in ``signoff.csv`` under ``pandeirox_mbd_eco2``
+(``2026-12-25-release-1.2.rst``).
 
 .. table:: Records
    :widths: 40 60
@@ -94,8 +99,12 @@ those of ``8cc5135`` in ``signoff.csv``.
                                         eighteen times, same full draw
                                         and verdicts, control mutant 97
                                         six times a survivor,
-                                        tool row stands
+                                        tool row stands; the same draw
+                                        and verdicts on release 1.2
    ``2026-12-24-density.rst``           the kit's density rules on the 1.1
                                         GDS: fails without fill, left to the
                                         chip
+   ``2026-12-25-release-1.2.rst``       the TAP updates on the falling edge of
+                                        ``tck``: patch, retyped registers, ECO
+                                        on the 1.1 layout, release 1.2 runs
    ==================================== ============================================

@@ -10,29 +10,38 @@ The interpolated delay and rate, amplitude, SNR and mean power leave on a
 with 16 SRAM macros, full scan, memory BIST of every macro and an IEEE 1149.1
 TAP.
 
-![routed block of release 1.1: macros, standard cells, clock trunk in yellow, supply straps](runs/pictures/final-1.1.png)
+![routed block of release 1.2: macros, standard cells, clock trunk in yellow, supply straps](runs/pictures/final-1.2.png)
 
-**Release 1.1 (commit `ca9034e`, figures from a clean checkout of that commit) is not signed off.** It is a functional ECO
+**Release 1.2 (commit `763f14c`, figures from a clean checkout built at `21b7aad` and judged again at `763f14c`, which changes no build input) is not signed off.** It is a functional ECO
+of release 1.1 so that the TAP acts as IEEE 1149.1 asks: the instruction, the
+MODE register and the BIST_START request update on the falling edge of `tck`
+in Update-IR and Update-DR, and Test-Logic-Reset selects IDCODE and clears
+the mode on the falling edge in that state. Release 1.1 did so on the rising
+edge that leaves the state, so a tester that stopped `tck` low after a MODE
+write, or after five `tms` ones into Test-Logic-Reset, left the mode as it was:
+the core stayed in BIST or scan mode and took no dataset. The change is the
+patch `eco/tap_update_edge.patch`, applied after the 1.1 patch to a copy of
+the sources and brought into the 1.1 routed layout by the same scripted ECO
+stages, so `rtl/`, `tb/` and the 1.1 patch still build releases 1.0 and 1.1
+unchanged. The eight TAP registers keep their places and take their clock
+from one new inverter beside them; nothing else of the layout changed.
+`make signoff` in that checkout gave SIGNOFF OPEN with 31 checks passed and every own check passing, and exited 2, since only
+SIGNOFF PASS signs off. The one open item is the same tool item of
+`signoff/pending` as for 1.1, tried again with the sign-off command's version
+1.6d: the mutant score stays at 25 of 30 against the 26 required, because the
+command's proof of the equivalent mutant 23 does not finish, and a decided
+proof of the project's equivalence checker stands in for it
+(`make mutant-proof`). The release run on the same layout gave SIGNOFF FAIL on
+the mutant score alone, 31 checks passed, and the hand-off views were built
+and checked (`runs/2026-12-25-release-1.2.rst`).
+
+**Release 1.1 (commit `ca9034e`) is not signed off.** It is a functional ECO
 of release 1.0 so that memory BIST fails a macro that never answers: each
-collar now compares every read that the BIST controller schedules for its
-macro, whether or not the macro was enabled, and drives the inverse of the
-expected data on reads, so that a write enable stuck at 1 fails too. Release
-1.0 passed BIST with a collar's enable register stuck low or its write enable
-stuck high. The change is a patch in `eco/`, applied to a copy of the sources
-and brought into the 1.0 routed layout by a scripted ECO stage, so `rtl/` and
-`tb/` still build release 1.0 unchanged. The patched copy is synthesized with
-the 1.0 synthesis's operator choices, so that logic the patch does not touch
-keeps 1.0's structure. `make signoff` from a clean checkout gave SIGNOFF OPEN
-with 30 checks passed and every own check passing, and exited 2, since only
-SIGNOFF PASS signs off. The one open item is a tool item of `signoff/pending`,
-tried again with the sign-off command's version 1.6d: the mutant score stays at
-25 of 30 against the 26 required, because the command's proof of the
-equivalent mutant 23 does not finish in the 20 s of processor time that it
-gives each proof, a limit that the configuration's `patience` does not
-lengthen (a trial at 30, `runs/2026-12-24-mutants-retry.rst`). A decided proof of the project's equivalence checker stands
-in for it (`make mutant-proof`). The release run on the same layout gave
-SIGNOFF FAIL on the mutant score alone, 31 checks passed, and the hand-off
-views were built and checked (`runs/2026-12-24-release-1.1c.rst`).
+collar compares every read that the BIST controller schedules for its macro
+and drives the inverse of the expected data on reads. `make signoff` (now
+`make signoff-1.1`) from a clean checkout gave SIGNOFF OPEN with 30 checks
+passed, on the same mutant item, and the release run SIGNOFF FAIL on the
+mutant score alone, 31 checks passed (`runs/2026-12-24-release-1.1c.rst`).
 
 **Release 1.0 (commit `6fe5bbc`, figures from a clean checkout of
 `0576c5e`) is not signed off.** Every sign-off check of the routed block
@@ -40,6 +49,50 @@ passes but the mutant check, which catches 25 of 30 mutants against the 26
 required. `make signoff` (now `make signoff-1.0`) gave SIGNOFF OPEN with 29
 checks passed and every own check passing, and the release run on the same
 layout SIGNOFF FAIL on mutants alone (`runs/2026-12-23-release.rst`).
+
+## Release 1.2
+
+Every figure of release 1.2 below comes from the `make signoff` runs in a
+clean checkout (`runs/2026-12-25-release-1.2.rst`, `runs/signoff.csv`) unless
+another run is named. The first run, of `21b7aad`, also failed its ECO size
+goals, whose bounds counted the inverter alone while the sign-off command
+counts each renamed register as removed and added; the second, of `763f14c`
+on the same build, with those bounds corrected, gives the verdict above.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| TAP | IEEE 1149.1: updates on the falling edge of `tck`, which may stop low in any state | instruction, MODE and BIST_START update on the falling edge in Update-IR and Update-DR, and Test-Logic-Reset clears the mode on the falling edge in it; `+test=tap` stops `tck` in Update-DR after a MODE write and in Test-Logic-Reset from Shift-DR, Pause-DR, Capture-DR and Shift-IR, and fails with the MODE register back on the rising edge (fault `eco2_tap_rising_mode`) | make signoff (bench, gatesim, faults), `763f14c` |
+| core clock, every mode | 8 ns, 40 ns in shift | all five modes close at every corner: setup +0.165 ns (slow), hold +0.070 ns (fast); the falling-edge TAP paths keep at least 6.7 ns | make signoff, `763f14c` |
+| ECO size | no more cells than the patch needs | 8 TAP registers moved to the falling edge in place (counted as 8 removed and 8 added under their new names) and 1 clock inverter added; 0 resized or moved, 6 nets rerouted, no repair | make signoff (frozen, goals), `763f14c` |
+| frozen against 1.1 | ports, pins, pin order, outline, clock tree, placement | 7 of 7 held, an except for each renamed register and the inverter | make signoff, `763f14c` |
+| BIST, all 16 macros | within 6,000 cycles, passing on the routed netlist | 5,183 cycles from the falling-edge update, passing on the routed netlist; the 1.1 BIST faults still fail it | make signoff (bench, gatesim, faults), `763f14c` |
+| IR drop per rail | 2% at 1.25 times the heavier load | 0.548% VDD, 0.435% VSS at the column pass (160.5 mW), 0.685% and 0.543% at 1.25 times | make signoff, `763f14c` |
+| scan chains | 16, within 2% | unchanged from 1.1: 16 of 669 to 675 flops (0.90%), 13 lockup latches, shift simulation passing | eco2-chains, eco2-scanshift, `763f14c` |
+| hold buffers | under 2% of cell area | 1.18% | eco2-hold-buffers, `763f14c` |
+| equivalence | final netlist equal to the patched RTL | the command's equiv check against the resynthesized netlist passes (10,871 of 10,871 registers, with their clock edges) and its rtl check passes (897 of 36,073 compare points, lane multiplier registers, on 20,000 random cycles rather than by proof); the equivalence checker proves the whole netlist | make signoff, eco2-equivalence, `763f14c` |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open) and 19 of 20, the draw and verdicts of 1.1; survivor 23 proved equivalent by the own check, so 25 of 29 (86%) | make signoff, mutant-proof, `763f14c` |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | make signoff, `763f14c` |
+| DRC, LVS | clean, no waiver | 0 markers, LVS pass; the kit's extra rules, all six parts, 0 markers in the sign-off command's own run on the 1.2 GDS (drc passed, 6,664 s) | make signoff, `763f14c`; extra rules in the working tree, same DEF |
+
+Closed in 1.2:
+
+- A MODE write whose `tck` stops low in Update-DR takes effect on the falling
+  edge, and a Test-Logic-Reset by `tms` with `tck` stopped after the fifth
+  falling edge returns the block to `func`, whose core then takes and
+  searches a dataset (`doc/design_review.rst`, R19 and R31).
+- The interface states the falling-edge update, the exit timing of a mode one
+  edge later than before (beats from the sixth `clk` edge after the update),
+  the exit after `trst_n`, and the other cases it had left open; the
+  integration notes state that `trst_n` is released with `tms` high or `tck`
+  held, which the crossing reason of `trst_n` now names.
+
+Open in 1.2:
+
+- `mutants`: 25 of 30 against 26, the tool item of 1.1 with the same draw
+  and verdicts; the command's proof of survivor 23 again left an empty log.
+- R24, R26 and R28 of 1.1, the scaled parasitics and the size of 1.0 still
+  stand, and the block still has no fill: `make density` on the 1.2 GDS
+  fails with the 126 markers and densities of 1.1.
 
 ## Release 1.1
 
@@ -171,14 +224,16 @@ NumPy and pytest, and the machine's `signoff` command, which is the project's
 sign-off.
 
 - `make check` runs what CI runs: the layout chain to a routed, checked and
-  proved block, beside the checks that need only the sources.
+  proved block and the two ECOs to the final 1.2 database, beside the checks
+  that need only the sources.
 - `make signoff` rebuilds release 1.0 from an empty build folder to its routed
-  database, applies the release 1.1 ECO to GDS, runs the whole sign-off
-  command on the ECO configuration (`signoff/pandeirox_mbd_eco1.toml`) and the
-  project's own checks on the ECO layout, and fails unless the verdict is
-  SIGNOFF PASS and every own check passes. `make signoff-1.0` is the same for
-  release 1.0 alone.
-- `make handoff` writes the hand-off views of the release 1.1 layout into
+  database, applies the release 1.1 ECO to it and the release 1.2 ECO to that,
+  to GDS, runs the whole sign-off command on the 1.2 configuration
+  (`signoff/pandeirox_mbd_eco2.toml`) and the project's own checks on the 1.2
+  layout, and fails unless the verdict is SIGNOFF PASS and every own check
+  passes. `make signoff-1.1` and `make signoff-1.0` are the same for the
+  earlier releases.
+- `make handoff` writes the hand-off views of the release 1.2 layout into
   `build/handoff/`, and `make handoff-check` compares them with it.
   `make handoff-1.0` and `make handoff-check-1.0` do the same for release 1.0
   in `build/handoff-1.0/`.
@@ -198,17 +253,20 @@ sign-off.
 | `make gds` | clock tree, routing, ECO, fill and the GDS merge under `build/pnr` |
 | `make check-hold-buffers`, `make scan-shift-power` | hold-buffer share, scan shift power against the column pass and the IR drop it implies |
 | `make layout-check` | the routed design against the sign-off command's constraint, macro, grid, routing and slack checks, then the final netlist proved equal to the RTL |
-| `make check` | what CI runs, with the release 1.1 ECO through detailed routing and the ECO configuration's bench |
+| `make check` | what CI runs, with the release 1.1 and 1.2 ECOs to the final 1.2 database and the 1.2 configuration's bench |
 | `make eco1-src`, `make eco1-synth`, `make eco1` | the patched copy of the sources, its synthesis, and the ECO of the 1.0 routed layout to GDS under `build/eco1` |
 | `make eco1-own-checks` | floorplan, chains, shift simulation, four-state power-up, hold buffers, proof of the final netlist and the mutant 23 proof, on the ECO layout |
-| `make signoff` | release 1.1: the ECO to GDS, the whole sign-off run (`build/signoff-eco1`) and the own checks (`build/ownchecks-eco1/summary.txt`) |
+| `make eco2-src`, `make eco2-synth`, `make eco2` | the 1.2 copy of the sources (both patches), its synthesis, and the ECO of the 1.1 routed layout to GDS under `build/eco2` |
+| `make eco2-own-checks`, `make eco2-timing` | the same own checks on the 1.2 layout, and its ECO stage's timing of every mode at both corners |
+| `make signoff` | release 1.2: both ECOs to GDS, the whole sign-off run (`build/signoff-eco2`) and the own checks (`build/ownchecks-eco2/summary.txt`) |
+| `make signoff-1.1` | release 1.1: the ECO to GDS, the whole sign-off run (`build/signoff-eco1`) and the own checks (`build/ownchecks-eco1/summary.txt`) |
 | `make signoff-1.0` | release 1.0: the layout to GDS, the whole sign-off run (`build/signoff-full`) and the own checks (`build/ownchecks/summary.txt`) |
-| `make release`, `make release-1.0` | the sign-off command's release run on the 1.1 or the 1.0 layout |
-| `make handoff`, `make handoff-check` | database, DEF, GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and chain order of the 1.1 layout, and their comparison with it; `-1.0` for release 1.0 |
+| `make release`, `make release-1.1`, `make release-1.0` | the sign-off command's release run on the 1.2, 1.1 or 1.0 layout |
+| `make handoff`, `make handoff-check` | database, DEF, GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each mode and chain order of the 1.2 layout, and their comparison with it; `-1.0` for release 1.0 |
 | `make mutant-proof`, `make mutant-proof-control` | equivalence proof that mutant 23 leaves `complex_multiplier` unchanged, and the same check failing on a mutant that changes it |
-| `make extra-drc` | the kit's extra DRC rules on the 1.0 GDS, outside CI (hours on one core); `signoff/pandeirox_mbd_eco1_extra_drc.toml` runs them on the 1.1 GDS with `--only drc` |
-| `make density` | the kit's density rules on the 1.1 GDS, outside CI (about 20 minutes at four threads); fails on the block alone, which has no fill |
-| `make picture`, `make final-picture`, `make eco1-picture`, `make place-units` | layout pictures (1.0 placed and routed, the 1.1 ECO layout, units) |
+| `make extra-drc` | the kit's extra DRC rules on the 1.0 GDS, outside CI (hours on one core); `signoff/pandeirox_mbd_eco1_extra_drc.toml` and `signoff/pandeirox_mbd_eco2_extra_drc.toml` run them on the 1.1 and 1.2 GDS with `--only drc` |
+| `make density` | the kit's density rules on the 1.2 GDS, outside CI (about 20 minutes at four threads); fails on the block alone, which has no fill |
+| `make picture`, `make final-picture`, `make eco1-picture`, `make eco2-picture`, `make place-units` | layout pictures (1.0 placed and routed, the 1.1 and 1.2 ECO layouts, units) |
 
 Every stage is redone when the content of its sources changes, never for a
 date alone.
@@ -221,9 +279,9 @@ date alone.
 | `tb/` | the top-level testbench, the four-state power-up bench and the shift bench |
 | `model/` | the bit-exact reference model and the bank schedule check |
 | `tests/cases/` | cases generated by `model/gen_cases.py` |
-| `tests/faults/` | deliberate faults that the checks must catch (`eco1_*` are planted in the patched copy) |
+| `tests/faults/` | deliberate faults that the checks must catch (`eco1_*` and `eco2_*` are planted in the patched copies of 1.1 and 1.2) |
 | `tests/mutants/` | the sign-off draw's mutant 23 and its control, as patches for the equivalence proof |
-| `eco/` | the release 1.1 patch of the RTL |
+| `eco/` | the release 1.1 patch of the RTL (`bist_compare.patch`) and the release 1.2 patch of the RTL and the testbench (`tap_update_edge.patch`), applied in that order |
 | `constraints/` | SDC by clock and interface, one entry file for five modes |
 | `flow/` | the Tcl flow library and the block's own stage files |
 | `scripts/` | the project's own checks, hand-off and picture scripts |
