@@ -250,3 +250,17 @@ densities to two decimals: Activ 32.70%, Metal1 27.24%, Metal2 15.84%,
 Metal3 22.11%, Metal4 18.02%, Metal5 16.43%, TopMetal1 20.31% and TopMetal2
 0%, against minima of 35% (25% for the top metals). The block has no fill;
 fill stays with the chip (``2026-12-24-density.rst``).
+
+CI
+--
+
+``make check`` in a clean clone of ``a805163`` ran the layout side to the
+final 1.2 database (``eco2-timing``: every mode at both corners met, as in
+the ECO stages above) and passed it in 2,073 s. On the source side the
+``model`` target stopped: this machine's Python had no pytest, which
+``.ci/run`` installs first. After installing it as ``.ci/run`` does, the
+source targets that had not run were run in the same clone and all passed
+in 651 s: ``model`` (52 tests), ``fourstate``, ``probes`` (5 runs),
+``eco2-bench`` (lock, design and 16 of 16 bench items of the 1.2
+configuration), ``mutant-proof``, ``mutant-proof-control`` and ``coverage``;
+``bench`` and ``mutants`` had passed in the first run.
